@@ -1,0 +1,33 @@
+# Search partition: the specification's limits
+
+kind = "block"
+kit = "asap7"
+
+# planned size: twice the estimate of 24,000 cells
+cells = 48000
+
+# core clock in each mode
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+period_ns = 0.909
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.027]
+
+# static drop share of this level, out of 3% per rail
+[limits]
+ir_drop_pct = 1.5
+
+# SRAM power taken by the specification
+[power]
+macro_mw = { fakeram_256x64 = 2.5, fakeram7_128x64 = 1.5 }
+
+# partitions route on M1 to M6 only
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
