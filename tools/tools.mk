@@ -1,0 +1,29 @@
+# Tool command lines
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+EQCHECK ?= eqcheck
+POPPY ?= poppy
+
+# Synthesis of one level, settings from the environment
+# $(1): output folder
+synthesize = $(GATESYN) --run-record $(1)/synth.run.json tools/synth.tcl
+
+# Word-level reference of the RTL for the equivalence proof
+# $(1): top, $(2): output file, $(3): Liberty files, $(4): ports that the layout rewires
+equivalence_reference = $(GATESYN) ref --top $(1) $(foreach library,$(3),--lib $(library)) \
+	$(foreach port,$(4),--remove-port $(port)) --threads $(THREADS) -y rtl +libext+.sv -o $(2) rtl/$(1).sv
+
+# Simulation of a testbench, compiled and run at once
+# $(1): file list, $(2): top, $(3): seed
+simulate = $(POPPY) sim -f $(1) --top $(2) --seed $(3)
+
+# One layout stage
+# $(1): stage script, $(2): log file
+layout = $(LAYPNR) -threads $(THREADS) -no_splash -exit -log $(2) $(1)
+
+# Equivalence proof of the partition, run inside its own folder with the
+# inputs one level below, since the prover takes no path through a link
+# $(1): real folder
+EQUIVALENCE_JOB := tools/eqcheck_search_partition.yaml
+equivalence = cp $(EQUIVALENCE_JOB) $(1)/job.yaml && cd $(1) && $(EQCHECK) --config job.yaml
