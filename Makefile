@@ -1,0 +1,179 @@
+# Boomslang-ME build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+include tools/tools.mk
+
+THREADS ?= 8
+export THREADS
+
+# Platform copy
+PLATFORM_DIR := build/platform/asap7
+PLATFORM_STAMP := build/platform/asap7.done
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+
+# Slow corner, LVT first, SLVT allowed, macros last
+cell_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_$(2)_nldm_211120.lib \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_$(2)_nldm_220122.lib \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(1)_$(2)_nldm_211120.lib \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_$(2)_nldm_220123.lib \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_$(2)_nldm_211120.lib
+MACRO_LIBS := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_128x64.lib
+SLOW_LIBS := $(call cell_libs,LVT,SS) $(call cell_libs,SLVT,SS) $(MACRO_LIBS)
+
+# Physical views
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+ALL_LEFS := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+
+# Cells kept out: weak and delay cells, and the flop without a scan twin.
+# Synthesis also leaves out the scan flops, which the layout puts in.
+LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*
+SYNTH_DONT_USE := $(LAYOUT_DONT_USE) SDF*_ASAP7*
+
+export PLATFORM_DIR SLOW_LIBS TECH_LEF CELL_LEFS MACRO_LEFS
+
+RTL := $(sort $(wildcard rtl/*.sv))
+PARTITION := build/search_partition
+TOP := build/boomslang
+
+.PHONY: all platform synth-partition synth-top floorplan scan power global-place place \
+	check-floorplan picture eqcheck-partition place-partition-ci early-partition early-top ci clean FORCE
+all: place synth-top
+
+# Platform
+
+$(PLATFORM_STAMP).inputs: FORCE
+	@scripts/stamp_inputs.sh $@ scripts/copy_platform.sh
+
+$(PLATFORM_STAMP): $(PLATFORM_STAMP).inputs
+	scripts/copy_platform.sh $(PLATFORM_DIR)
+	cp $< $@
+
+platform: $(PLATFORM_STAMP)
+
+# Synthesis
+
+$(PARTITION)/synth.inputs: FORCE | $(PLATFORM_STAMP)
+	@STAMP_SETTINGS="$(SYNTH_DONT_USE)" scripts/stamp_inputs.sh $@ \
+		$(RTL) constraints/search_partition_func.sdc tools/synth.tcl $(SLOW_LIBS)
+
+$(PARTITION)/synth.v: $(PARTITION)/synth.inputs
+	@echo "synth-partition: synthesizing search_partition"
+	start=$$(date +%s); SYNTH_TOP=search_partition SYNTH_OUT=$(@D) SYNTH_THREADS=$(THREADS) SYNTH_LIBS="$(SLOW_LIBS)" \
+	SYNTH_SOURCES=rtl/search_partition.sv SYNTH_BLACKBOXES= SYNTH_RESETS=rst_n SYNTH_SDC=constraints/search_partition_func.sdc \
+	DONT_USE_CELLS="$(SYNTH_DONT_USE)" \
+		$(call synthesize,$(@D)) 2>&1 | tee $(@D)/synth.log; \
+		echo "synth-partition: took $$(( $$(date +%s) - start )) s"
+	scripts/count_cells.py $@ $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) | tee $(@D)/synth_cells.txt
+
+synth-partition: $(PARTITION)/synth.v
+
+$(TOP)/synth.inputs: FORCE | $(PLATFORM_STAMP)
+	@STAMP_SETTINGS="$(SYNTH_DONT_USE)" scripts/stamp_inputs.sh $@ \
+		$(RTL) constraints/boomslang_func.sdc tools/synth.tcl $(SLOW_LIBS)
+
+# The partitions stay black boxes here; they are hardened on their own.
+$(TOP)/synth.v: $(TOP)/synth.inputs
+	@echo "synth-top: synthesizing boomslang"
+	start=$$(date +%s); SYNTH_TOP=boomslang SYNTH_OUT=$(@D) SYNTH_THREADS=$(THREADS) SYNTH_LIBS="$(SLOW_LIBS)" \
+	SYNTH_SOURCES="rtl/boomslang.sv rtl/search_partition.sv" SYNTH_BLACKBOXES=search_partition \
+	SYNTH_RESETS="core_rst_n ring_rst_n" \
+	SYNTH_SDC=constraints/boomslang_func.sdc DONT_USE_CELLS="$(SYNTH_DONT_USE)" \
+		$(call synthesize,$(@D)) 2>&1 | tee $(@D)/synth.log; \
+		echo "synth-top: took $$(( $$(date +%s) - start )) s"
+	scripts/count_cells.py $@ $(foreach lef,$(CELL_LEFS),--lef $(lef)) --block search_partition | tee $(@D)/synth_cells.txt
+
+synth-top: $(TOP)/synth.v
+
+# Partition layout
+# Each stage reads the database of the one before and writes its own, with a
+# DEF for the open tools and a netlist. A stage is redone when the hash of its
+# inputs changes.
+
+LAYOUT_ENV = LEVEL=search_partition RESULTS_DIR=$(PARTITION) SDC_FILE=constraints/search_partition_func.sdc \
+	DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
+FLOW_COMMON := flow/load.tcl flow/search_partition/settings.tcl constraints/search_partition_func.sdc
+
+# $(1): stage, $(2): script, $(3): input file
+define layout_stage
+$(PARTITION)/$(1).inputs: FORCE $(3)
+	@STAMP_SETTINGS="$(LAYOUT_DONT_USE)" scripts/stamp_inputs.sh $$@ $(3) $(2) $(FLOW_COMMON) $(ALL_LEFS) $(SLOW_LIBS)
+
+$(PARTITION)/$(1).odb: $(PARTITION)/$(1).inputs
+	@echo "layout: stage $(1)"
+	start=$$$$(date +%s); $(LAYOUT_ENV) STAGE_INPUT=$(3) STAGE_OUTPUT=$(PARTITION)/$(1) $$(call layout,$(2),$(PARTITION)/$(1).log); \
+		echo "layout: stage $(1) took $$$$(( $$$$(date +%s) - start )) s"
+endef
+
+$(eval $(call layout_stage,1_floorplan,flow/floorplan.tcl,$(PARTITION)/synth.v))
+$(eval $(call layout_stage,2_scan,flow/scan_insert.tcl,$(PARTITION)/1_floorplan.odb))
+$(eval $(call layout_stage,3_power,flow/power_grid.tcl,$(PARTITION)/2_scan.odb))
+$(eval $(call layout_stage,4_global_place,flow/global_place.tcl,$(PARTITION)/3_power.odb))
+$(eval $(call layout_stage,5_place,flow/place.tcl,$(PARTITION)/4_global_place.odb))
+
+floorplan: $(PARTITION)/1_floorplan.odb
+scan: $(PARTITION)/2_scan.odb
+power: $(PARTITION)/3_power.odb
+global-place: $(PARTITION)/4_global_place.odb
+place: $(PARTITION)/5_place.odb
+
+# Floorplan and scan targets: utilization at the floorplan, the rest placed
+CHECK = LEVEL=search_partition openroad -no_splash -exit -threads 1
+
+check-floorplan: $(PARTITION)/1_floorplan.odb $(PARTITION)/5_place.odb
+	CHECK_STAGE=floorplan CHECK_DEF=$(PARTITION)/1_floorplan.def \
+		$(CHECK) -log $(PARTITION)/check_floorplan.log scripts/check_floorplan.tcl
+	CHECK_STAGE=placed CHECK_DEF=$(PARTITION)/5_place.def \
+		$(CHECK) -log $(PARTITION)/check_placed.log scripts/check_floorplan.tcl
+
+# Layout picture
+$(PARTITION)/search_partition.png: $(PARTITION)/5_place.odb scripts/save_picture.tcl
+	PICTURE_DEF=$(PARTITION)/5_place.def PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+		openroad -no_splash -exit -threads 1 -log $(PARTITION)/picture.log scripts/save_picture.tcl
+
+picture: $(PARTITION)/search_partition.png
+
+# Equivalence of the netlist after global placement with the RTL
+# scan_en is held at 0 and the scan outputs are left out on both sides.
+EQUIVALENCE_DIR := $(shell realpath -m $(PARTITION))/equivalence
+
+$(PARTITION)/equivalence.inputs: FORCE $(PARTITION)/4_global_place.odb
+	@scripts/stamp_inputs.sh $@ $(PARTITION)/4_global_place.v $(RTL) $(EQUIVALENCE_JOB) $(SLOW_LIBS)
+
+$(PARTITION)/equivalence.done: $(PARTITION)/equivalence.inputs
+	rm -rf $(EQUIVALENCE_DIR)
+	mkdir -p $(EQUIVALENCE_DIR)/inputs
+	cp $(SLOW_LIBS) $(EQUIVALENCE_DIR)/inputs/
+	cp -R $(PARTITION)/synth_stages $(EQUIVALENCE_DIR)/inputs/
+	$(call equivalence_reference,search_partition,$(EQUIVALENCE_DIR)/inputs/reference.v,$(SLOW_LIBS),scan_out)
+	scripts/remove_port.py $(PARTITION)/4_global_place.v scan_out > $(EQUIVALENCE_DIR)/inputs/netlist.v
+	@echo "eqcheck-partition: proving the netlist after global placement"
+	start=$$(date +%s); ( $(call equivalence,$(EQUIVALENCE_DIR)) ) 2>&1 | tee $(PARTITION)/equivalence.log; \
+		echo "eqcheck-partition: passed in $$(( $$(date +%s) - start )) s" | tee -a $(PARTITION)/equivalence.log
+	cp $< $@
+
+eqcheck-partition: $(PARTITION)/equivalence.done
+
+# Continuous integration
+# The partition runs through global placement, then the proof, the floorplan
+# check and the early sign-off runs of both levels.
+place-partition-ci: global-place
+
+early-partition: $(PARTITION)/4_global_place.odb
+	signoff run signoff/search_partition.toml --early $(PARTITION)/4_global_place.def
+
+early-top: $(TOP)/synth.v
+	signoff run signoff/boomslang.toml --early $(TOP)/synth.v
+
+ci:
+	scripts/ci.sh
+
+# Remove what the flow made, and leave other files in the level folders
+clean:
+	rm -rf $(PARTITION)/synth* $(PARTITION)/[0-9]_* $(PARTITION)/equivalence* $(PARTITION)/check_* \
+		$(PARTITION)/picture.log $(PARTITION)/search_partition.png $(TOP)/synth*
