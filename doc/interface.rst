@@ -474,13 +474,13 @@ current sum and ``R`` the reference sum of bank *f*, and
   ``offset = sign(n) * floor((2*|n| + 64*N) / (128*N))``, limited to -128
   to +127.
 
-The log2 weight denominator is 6. It then queues four weight words, for
-references 0 to 3, directly after that macroblock's motion words, stores the
-values in the ``WEIGHT`` registers, sets the channel's bit in
-``STATUS.weights_ready`` and clears both sums of bank *f*.
+The log2 weight denominator is 6. The sums of bank *f* are taken and cleared when the calculation starts. The
+top then queues four weight words, for references 0 to 3, directly after that
+macroblock's motion words, stores the values in the ``WEIGHT`` registers and
+sets the channel's bit in ``STATUS.weights_ready``.
 
-A recon beat tagged with field *f* that is summed after the field end of bank
-*f* has cleared it counts towards the next field that uses bank *f*. Because
+A recon beat tagged with field *f* that is summed after the calculation of
+bank *f* has started counts towards the next field that uses bank *f*. Because
 updates are sent in packet order, every beat of a field arrives before its
 last macroblock's results.
 
@@ -568,10 +568,12 @@ The node handles each frame as follows:
   ``hop`` = 0, ``error`` as below, and as data word the read value, or the
   write data of a write.
 
-A forwarded word appears on ``ring_out`` one cycle after it was on
-``ring_in``. A response leaves in the first two consecutive cycles in which no
-forwarded word is being sent, and at most 16 ring cycles after its command
-word arrived. The ring master keeps at most one request for this node
+A forwarded word normally appears on ``ring_out`` one cycle after it was on
+``ring_in``. A response leaves as two consecutive words, starting in a cycle in
+which no forwarded frame is being sent, and at most 16 ring cycles after its
+command word arrived. A word that arrives while the response is being sent
+waits one cycle, and forwarded words keep that extra cycle of delay until the
+input has a cycle without a word. Frames are never split or mixed. The ring master keeps at most one request for this node
 outstanding. A request for this node that arrives while an access is still
 pending is forwarded at once as a response with ``error`` = 1 and nothing
 done.
@@ -783,7 +785,7 @@ pipeline has released, so it never leaves reset before a partition does.
        their reset values: stream buffers, windows' pairing counts, packets,
        results, sums, ``FIELD_HEIGHT``, ``STATUS``, ``LAMBDA`` and ``WEIGHT``.
        Words in flight on the three streams are lost. ``recon_ready``,
-       ``cur_ready`` and ``result_valid`` are 0 from at most three edges after
+       ``cur_ready`` and ``result_valid`` are 0 from at most four edges after
        ``core_rst_n`` falls until the top's logic leaves reset, which is at
        most 8 edges after ``core_rst_n`` rises. The ring keeps running; a ring
        access while the core domain is in reset ends with ``error`` = 1.

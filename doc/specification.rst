@@ -1,0 +1,266 @@
+Boomslang-ME design specification
+=================================
+
+Boomslang-ME is the second-field motion estimator of an interlaced H.264
+contribution encoder. For each 16x16 field macroblock of a second field it runs
+an integer-sample full search of ±32 pixels by ±8 field lines against four
+reference fields, adds a motion-vector cost, and returns one winner per
+reference. At the end of each field it also returns an explicit weight and
+offset per reference for weighted prediction. The encoder carries two
+instances, each serving four 1080i60 channels.
+
+This document is the plan of the implementation: what each level contains, the
+pipeline, the floorplan, the clocks and the power grid, with the sizes and
+margins derived. What is seen at the ports and registers is specified in
+*Boomslang-ME interface specification*, and what a chip integration team needs
+to place the block is in *Boomslang-ME integration notes*.
+
+Throughput
+----------
+
+A 1080i60 channel carries 60 fields a second of 540 lines by 1920 pixels, which
+is 34 macroblock rows of 120 macroblocks (the last row holds 4 padding lines),
+or 244,800 macroblocks a second. Four channels need 979,200 macroblocks a
+second, so at 1.1 GHz the block has 1,123 cycles per macroblock. The
+specification's limit of 1,100 cycles leaves 2% for the sender's gaps.
+
+The search covers 64 x 16 = 1,024 candidates per reference. Eight partitions
+share the work, two per reference, so each evaluates 512 candidates per
+macroblock. With eight candidates a cycle, one read of a window line feeds one
+group of eight candidates for one macroblock row, and a macroblock takes
+16 offsets x 4 groups x 16 rows = 1,024 reads.
+
+.. list-table:: Cycle budget per macroblock and partition
+   :header-rows: 1
+   :widths: 60 20
+
+   * - item
+     - cycles
+   * - search reads
+     - 1,024
+   * - window update of one block (31 lines), one replayed read each
+     - 31
+   * - current-macroblock rows, one replayed read each
+     - 16
+   * - turnaround between macroblocks
+     - at most 16
+   * - steady state
+     - at most 1,087
+   * - first macroblock of a row (93 window beats)
+     - 1,149
+   * - average over a row of 120 macroblocks
+     - at most 1,088
+
+Candidates per cycle moves area most. Only eight divides the 32 horizontal
+offsets of a half within the range of 6 to 10: at 6 or 7 the search takes 1,536
+or 1,280 reads, and at 9 or 10 it still takes 1,024 while the extra lanes only
+add area. The parameter ``CANDIDATES`` is therefore 8.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - level
+     - content
+   * - ``boomslang``
+     - stream inputs with their skid buffers, window and packet steering,
+       local-best queues, result merge with the motion-vector cost, result
+       queue, weighted-prediction estimator with its divider, register ring
+       node, ring-to-core crossing, core register file, reset control
+   * - ``search_partition``
+     - eight identical hardened instances ``u_partition_0`` to
+       ``u_partition_7``; partition *p* serves reference ``p / 2`` and half
+       ``p mod 2``, set by the straps ``reference`` and ``half``
+
+Partition
+---------
+
+Memories
+~~~~~~~~
+
+Each partition holds its windows in four ``fakeram_256x64`` banks and its
+current macroblocks in two ``fakeram7_128x64`` macros, all single-port. The
+window of one channel is 31 lines of 64 pixels, or 8 words of 64 bits a line,
+so four channels fill 4 x 31 x 8 = 992 of the 1,024 words of the four banks.
+Bank *b* holds the word columns *w* with ``w mod 4 = b``, so any three adjacent
+word columns, which hold the 23 reference pixels of one candidate group, lie in
+three different banks and are read in one cycle. The current store holds two
+macroblocks per channel, so the next packet of a channel can be written while
+the current one is searched.
+
+The withdrawn ``fakeram_256x128`` shape is used nowhere. The flow strips its
+views from the run-time copy of the platform before synthesis, so any use of it
+fails the build.
+
+Pipeline
+~~~~~~~~
+
+A read fetches one word from every window bank and one row of the current
+macroblock from both current macros. The pipeline from the read address to the
+accumulated SAD is fixed at eight cycles, against the specification's limit of
+nine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - edge
+     - register
+     - work in the cycle before
+   * - 0
+     - read address
+     - sequencer
+   * - 1
+     - (macros)
+     - address to the six macros
+   * - 2
+     - read data
+     - macro access, 218 ps
+   * - 3
+     - aligned pixels
+     - rotate four words, keep 23 pixels
+   * - 4
+     - pixel copies
+     - fan-out towards 128 lanes
+   * - 5
+     - absolute differences
+     - 8-bit subtract and absolute value
+   * - 6
+     - partial sums
+     - four sums of four per candidate
+   * - 7
+     - row SAD
+     - sum of four partial sums
+   * - 8
+     - accumulated SAD
+     - add the row, cleared at row 0
+
+After row 15 of a group, the eight accumulated SADs are compared and the
+running best of the macroblock is updated. Ties are broken by the distance from
+the parity-corrected predicted vector and then by search order. Without the
+distance rule, every flat area would return the first vector searched, eight
+lines up.
+
+Writes against reads
+~~~~~~~~~~~~~~~~~~~~
+
+A write is known only when it reaches the partition's input register, by which
+time the read address register already holds the next read. That read is
+cancelled and issued again in the next cycle, and the cancelled slot travels
+down the pipeline as a bubble. No stage ever stalls, so the pipeline depth is
+the same for every read.
+
+Top level
+---------
+
+Window steering
+~~~~~~~~~~~~~~~
+
+A reconstructed beat goes from the recon skid buffer through one column
+register per reference column to the partition's input register, and is
+written at the third edge after it was accepted. A read captured by the macros
+one edge later returns the new pixels, so the path from the pin to a readable
+window line is four cycles against the limit of five.
+
+The steering holds a row-start update until the partition has searched every
+macroblock whose update it has received, because a row start overwrites three
+of the four slots. A one-block update overwrites only the slot that macroblock
+``x-2`` was the last to read, so it may run one macroblock ahead. The sender
+may therefore deliver the first two updates of a row before the first packet
+without stopping either stream.
+
+Result merge
+~~~~~~~~~~~~
+
+The merge takes the local bests of a macroblock in packet order, converts each
+candidate index to a vector, corrects the vertical component of references 0
+and 2 by two quarter samples, adds the cost ``lambda x (bits(dx) + bits(dy))``,
+and picks the better half for each reference. It returns four words per
+macroblock.
+
+Weighted prediction
+~~~~~~~~~~~~~~~~~~~
+
+The estimator keeps per channel a current sum and four reference sums in each
+of two banks, selected by the field sequence bit, so that the next field can
+accumulate while the previous one is divided. One sequential divider computes
+the weight and offset of each reference after the field's last macroblock.
+
+Clocks, resets and scan
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - clock
+     - period
+     - domain
+   * - ``core_clk``
+     - 0.909 ns (``func``), 10 ns (``shift``)
+     - everything but the ring node
+   * - ``ring_clk``
+     - 10 ns
+     - ring node and the ring side of the crossing, asynchronous to
+       ``core_clk``
+
+Register accesses cross between the domains by a four-phase request and
+acknowledge handshake with two-flop synchronizers in each direction. The
+address, write data and read data are held stable while the handshake is in
+progress, so they cross as qualified data.
+
+Each reset pin passes one two-flop synchronizer in its own domain. ASAP7 has no
+scan flop with an asynchronous reset, so resets inside the logic are
+synchronous. The synchronized core reset is pipelined through registers to the
+partitions, and the top's own core logic is released one stage after the
+partitions. A partition therefore never returns a local best from before a
+reset to a merge that has already left it.
+
+Every flip-flop is a scan flop. The 17 chains of the top run at 100 MHz in the
+``shift`` mode: chains 0 to 15 on ``core_clk``, each through one of the two
+chains of a partition and a share of the top's registers, and chain 16 on
+``ring_clk`` through the ring domain. Clock gates use the kit's integrated gate
+behind a wrapper, with ``scan_en`` as the test enable.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition's interface is on its south edge in R0. Window banks 0 and 1 and
+the left current macro stand in a column on the west edge, mirrored (MY) so
+that their pins face east. Banks 2 and 3 and the right current macro stand on
+the east edge in R0, pins facing west. The alignment network, the difference
+lanes and the adder trees fill the centre between the two columns, with the
+write path and the sequencer near the south edge.
+
+A column of three macros is 42 + 42 + 21.6 = 105.6 um tall. With halos of 2 um
+between the macros and at the core edge, the column needs 113.6 um of core
+height. The macros take 3,531 um\ :sup:`2`.
+
+Top
+~~~
+
+The top is about 2:1, long edge south. The four reference columns run west to
+east in reference order, with half 0 in the south row (MX, interface facing
+north) and half 1 in the north row (R0, interface facing south). A horizontal
+spine between the rows holds all of the top's logic, so every partition's
+interface touches it. Over a partition the top has only M7, which runs north to
+south, so every east-west signal of the top runs in the spine. The stream pins
+on the south edge connect to the spine on M7 over the south row, and a row of
+standard cells along the south edge holds the port buffers. Plain vertical
+channels between partitions are at most 12 um wide.
+
+Power
+-----
+
+Partitions route on M1 to M6, with their supply pins on M6. The top routes
+signals on M1 to M7, and its grid uses M7, M8 and M9, with M8 and M9 carrying
+power only. The static drop limit of 3% per rail is shared as 1.5% inside a
+partition and 1.5% at the top, because the two drops add. The SRAMs are taken
+at 2.5 mW per ``fakeram_256x64`` and 1.5 mW per ``fakeram7_128x64``, which is
+13 mW of SRAM power per partition.
