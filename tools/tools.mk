@@ -27,3 +27,8 @@ layout = $(LAYPNR) -threads $(THREADS) -no_splash -exit -log $(2) $(1)
 # $(1): real folder
 EQUIVALENCE_JOB := tools/eqcheck_search_partition.yaml
 equivalence = cp $(EQUIVALENCE_JOB) $(1)/job.yaml && cd $(1) && $(EQCHECK) --config job.yaml
+
+# Top level layout and partition views, one session each
+# The top's layout settings read the tool's own settings from LAYOUT_HOOK.
+# $(1): stage script, $(2): log file
+top_layout = LAYOUT_HOOK=tools/laypnr_top.tcl $(LAYPNR) -threads $(TOP_THREADS) -no_splash -exit -log $(2) $(1)
