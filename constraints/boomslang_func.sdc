@@ -54,7 +54,7 @@ set_output_delay {*}$ring_outside -max 4000 [get_ports {ring_out_valid ring_out_
 set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_valid ring_out_data*}]
 
 # Scan chains 0 to 15 on the core clock, chain 16 on the ring clock
-set core_scan_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
 set_input_delay {*}$core_outside -max 364 $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs
@@ -65,14 +65,22 @@ set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[16]}]
 set_output_delay {*}$ring_outside -max 4000 [get_ports {scan_out[16]}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[16]}]
 
-# scan_en also enables the ring domain's clock gates and scan flops.
+# scan_en enables the scan flops and clock gates of both domains, so it has a
+# budget against each clock. Both pairs add to what stands, so that reading the
+# file again after the clock tree keeps the two.
+set_input_delay {*}$core_outside -max 364 -add_delay [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0 -add_delay [get_ports scan_en]
 set_input_delay {*}$ring_outside -max 4000 -add_delay [get_ports scan_en]
 set_input_delay {*}$ring_outside -min 0 -add_delay [get_ports scan_en]
 
 # Asynchronous resets
 # Both reset pins may change at any time and enter only their own domain's
 # reset synchronizer. The bound of one core period keeps the first stage's
-# input settled well within the two-stage latency.
+# input settled well within the two-stage latency. Each pin gets its own
+# domain's clock at no delay only so that its path counts as constrained; the
+# maximum delay sets the bound.
+set_input_delay 0 -clock core_clk [get_ports core_rst_n]
+set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
 set_max_delay 909 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 

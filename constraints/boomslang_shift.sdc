@@ -52,7 +52,11 @@ set_input_delay {*}$ring_outside -min 0 -add_delay [get_ports scan_en]
 # Asynchronous resets
 # Both reset pins may change at any time and enter only their own domain's
 # reset synchronizer. The bound of one core period keeps the first stage's
-# input settled well within the two-stage latency.
+# input settled well within the two-stage latency. Each pin gets its own
+# domain's clock at no delay only so that its path counts as constrained; the
+# maximum delay sets the bound.
+set_input_delay 0 -clock core_clk [get_ports core_rst_n]
+set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
 set_max_delay 909 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
