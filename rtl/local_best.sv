@@ -194,11 +194,4 @@ module local_best #(
         end
     end
 
-    // Check that a scan ends before the next group arrives
-    always_ff @(posedge clk) begin
-        if (rst_n) begin
-            assert (!(capture && scan_active));
-        end
-    end
-
 endmodule

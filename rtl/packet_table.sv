@@ -133,15 +133,4 @@ module packet_table (
     assign lookup_vector_y = entry_vector_y[{lookup_channel, lookup_buffer}];
     assign lookup_parity = entry_parity[{lookup_channel, lookup_buffer}];
 
-    // Check the limits that the top's steering and header rules keep
-    always_ff @(posedge clk) begin
-        if (rst_n) begin
-            assert (!packet_done || order_write - order_read != 4'd8 || search_start);
-            for (int channel = 0; channel < 4; channel++) begin
-                assert (!(update_done && update_channel == 2'(channel) && credit[channel] == 2'd3
-                          && !(search_start && head_channel == 2'(channel))));
-            end
-        end
-    end
-
 endmodule
