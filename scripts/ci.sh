@@ -1,0 +1,44 @@
+#!/usr/bin/env bash
+# Continuous integration steps
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+# Run one step, keep its log, count it
+step() {
+    local name="$1"
+    shift
+    echo "== $name: $*"
+    local start=$SECONDS
+    if "$@" >"build/ci/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "== $name passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "== $name FAILED in $((SECONDS - start)) s; last lines of build/ci/$name.log:"
+        tail -n 30 "build/ci/$name.log"
+    fi
+    tail -n 3 "build/ci/$name.log" | sed 's/^/   /'
+}
+
+for level in search_partition boomslang; do
+    step "function-$level" signoff run "signoff/$level.toml" --only lock,design,bench,mutants --out "build/ci/signoff-$level"
+done
+
+step flow-partition make place-partition-ci
+step eqcheck-partition make eqcheck-partition
+step floorplan-check make check-floorplan
+step early-partition make early-partition
+step early-top make early-top
+
+echo
+if ((failed)); then
+    echo "failed steps: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+((failed == 0))
