@@ -533,8 +533,9 @@ Register ring
 
 The ring is a daisy chain of nodes on ``ring_clk``. Words travel in frames of
 exactly two words on consecutive cycles with valid set: a command word and a
-data word. A cycle with ``ring_in_valid`` = 0 ends any partial frame, and a
-single word so cut off is dropped.
+data word. A cycle with ``ring_in_valid`` = 0 ends any partial frame. A request
+for this node so cut off is dropped; a forwarded word has already left and is
+not recalled.
 
 .. list-table:: Command word
    :header-rows: 1
@@ -575,12 +576,14 @@ command word arrived. A word that arrives while the response is being sent
 waits one cycle, and forwarded words keep that extra cycle of delay until the
 input has a cycle without a word. Frames are never split or mixed. The ring master keeps at most one request for this node
 outstanding. A request for this node that arrives while an access is still
-pending is forwarded at once as a response with ``error`` = 1 and nothing
-done.
+pending is forwarded at once as a response with ``error`` = 1, its data word
+unchanged, and nothing done. The 16-cycle bound holds when the master leaves at
+least one idle cycle between frames while a response is pending.
 
-The access has ``error`` = 1, with no effect and read data 0, when the
-address is not in the map, when a write names a read-only register, or when
-the core domain is in reset.
+The access has ``error`` = 1 and no effect when the address is not in the
+map, when a write names a read-only register, or when the core domain is in
+reset. The response then carries the write data of a write, and 0 for a
+read.
 
 Core registers
 ~~~~~~~~~~~~~~
@@ -787,13 +790,15 @@ pipeline has released, so it never leaves reset before a partition does.
        Words in flight on the three streams are lost. ``recon_ready``,
        ``cur_ready`` and ``result_valid`` are 0 from at most four edges after
        ``core_rst_n`` falls until the top's logic leaves reset, which is at
-       most 8 edges after ``core_rst_n`` rises. The ring keeps running; a ring
+       most 8 edges after ``core_rst_n`` rises; ``recon_ready`` and
+       ``cur_ready`` are then 1 again unless the rules above hold a beat. The ring keeps running; a ring
        access while the core domain is in reset ends with ``error`` = 1.
    * - ring alone
      - The ring node returns to idle and a frame in flight is lost; a write
        that had reached the core register file may or may not have taken
-       effect. ``ring_out_valid`` is 0 during the reset. The core domain and
-       its registers are not affected.
+       effect. ``ring_out_valid`` is 0 from at most four ``ring_clk`` edges
+       after ``ring_rst_n`` falls until one edge after it rises. The core
+       domain and its registers are not affected.
    * - both
      - Both of the above.
 
