@@ -24,10 +24,14 @@ cell_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_$(2)_nldm_211120.lib \
 MACRO_LIBS := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_128x64.lib
 SLOW_LIBS := $(call cell_libs,LVT,SS) $(call cell_libs,SLVT,SS) $(MACRO_LIBS)
 
+# Fast corner for hold; the SRAMs have one typical view for both
+FAST_LIBS := $(call cell_libs,LVT,FF) $(call cell_libs,SLVT,FF) $(MACRO_LIBS)
+
 # Physical views
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 ALL_LEFS := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
 # Cells kept out: weak and delay cells, and the flop without a scan twin.
@@ -38,10 +42,12 @@ SYNTH_DONT_USE := $(LAYOUT_DONT_USE) SDF*_ASAP7*
 export PLATFORM_DIR SLOW_LIBS TECH_LEF CELL_LEFS MACRO_LEFS
 
 RTL := $(sort $(wildcard rtl/*.sv))
+PARTITION_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/search_partition.json"))["files"]))')
 PARTITION := build/search_partition
 TOP := build/boomslang
 
 .PHONY: all platform synth-partition synth-top floorplan scan power global-place place \
+	cts global-route route eco final gds partition-views layout-partition signoff-partition timing-partition \
 	check-floorplan picture eqcheck-partition place-partition-ci early-partition early-top ci clean FORCE
 all: place synth-top
 
@@ -60,7 +66,7 @@ platform: $(PLATFORM_STAMP)
 
 $(PARTITION)/synth.inputs: FORCE | $(PLATFORM_STAMP)
 	@STAMP_SETTINGS="$(SYNTH_DONT_USE)" scripts/stamp_inputs.sh $@ \
-		$(RTL) constraints/search_partition_func.sdc tools/synth.tcl $(SLOW_LIBS)
+		$(PARTITION_RTL) constraints/search_partition_func.sdc tools/synth.tcl $(SLOW_LIBS)
 
 $(PARTITION)/synth.v: $(PARTITION)/synth.inputs
 	@echo "synth-partition: synthesizing search_partition"
@@ -96,13 +102,13 @@ synth-top: $(TOP)/synth.v
 # inputs changes.
 
 LAYOUT_ENV = LEVEL=search_partition RESULTS_DIR=$(PARTITION) SDC_FILE=constraints/search_partition_func.sdc \
-	DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
+	DONT_USE_CELLS="$(LAYOUT_DONT_USE)" FAST_LIBS="$(FAST_LIBS)"
 FLOW_COMMON := flow/load.tcl flow/search_partition/settings.tcl constraints/search_partition_func.sdc
 
 # $(1): stage, $(2): script, $(3): input file
 define layout_stage
 $(PARTITION)/$(1).inputs: FORCE $(3)
-	@STAMP_SETTINGS="$(LAYOUT_DONT_USE)" scripts/stamp_inputs.sh $$@ $(3) $(2) $(FLOW_COMMON) $(ALL_LEFS) $(SLOW_LIBS)
+	@STAMP_SETTINGS="$(LAYOUT_DONT_USE)" scripts/stamp_inputs.sh $$@ $(3) $(2) $(FLOW_COMMON) $(ALL_LEFS) $(SLOW_LIBS) $(FAST_LIBS)
 
 $(PARTITION)/$(1).odb: $(PARTITION)/$(1).inputs
 	@echo "layout: stage $(1)"
@@ -115,12 +121,63 @@ $(eval $(call layout_stage,2_scan,flow/scan_insert.tcl,$(PARTITION)/1_floorplan.
 $(eval $(call layout_stage,3_power,flow/power_grid.tcl,$(PARTITION)/2_scan.odb))
 $(eval $(call layout_stage,4_global_place,flow/global_place.tcl,$(PARTITION)/3_power.odb))
 $(eval $(call layout_stage,5_place,flow/place.tcl,$(PARTITION)/4_global_place.odb))
+$(eval $(call layout_stage,6_cts,flow/cts.tcl,$(PARTITION)/5_place.odb))
+$(eval $(call layout_stage,7_global_route,flow/global_route.tcl,$(PARTITION)/6_cts.odb))
+$(eval $(call layout_stage,8_route,flow/route.tcl,$(PARTITION)/7_global_route.odb))
+$(eval $(call layout_stage,9_eco,flow/eco.tcl,$(PARTITION)/8_route.odb))
+$(eval $(call layout_stage,final,flow/final.tcl,$(PARTITION)/9_eco.odb))
 
 floorplan: $(PARTITION)/1_floorplan.odb
 scan: $(PARTITION)/2_scan.odb
 power: $(PARTITION)/3_power.odb
 global-place: $(PARTITION)/4_global_place.odb
 place: $(PARTITION)/5_place.odb
+cts: $(PARTITION)/6_cts.odb
+global-route: $(PARTITION)/7_global_route.odb
+route: $(PARTITION)/8_route.odb
+eco: $(PARTITION)/9_eco.odb
+final: $(PARTITION)/final.odb
+
+# GDS of the final layout, with the cells' own layouts
+# The SRAMs have no layout in the platform and stay abstracts.
+$(PARTITION)/search_partition.gds: $(PARTITION)/final.odb scripts/stream_gds.py
+	@echo "gds: streaming search_partition"
+	scripts/stream_gds.py $(PARTITION)/final.def $@ --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		$(foreach lef,$(ALL_LEFS),--lef $(lef)) $(foreach gds,$(CELL_GDS),--gds $(gds)) --allow-empty '^fakeram'
+
+gds: $(PARTITION)/search_partition.gds
+
+# Views for the top level, each corner in a session of its own
+PARTITION_VIEWS := $(PARTITION)/views
+VIEW_ENV = LEVEL=search_partition VIEW_DIR=$(PARTITION_VIEWS) VIEW_INPUT=$(PARTITION)/final.odb \
+	VIEW_SPEF=$(PARTITION)/final.spef SDC_FILE=constraints/search_partition_func.sdc
+
+$(PARTITION_VIEWS)/search_partition_ss.lib $(PARTITION_VIEWS)/search_partition.lef &: $(PARTITION)/final.odb flow/views.tcl
+	@mkdir -p $(PARTITION_VIEWS)
+	$(VIEW_ENV) VIEW_CORNER=ss VIEW_LIBS="$(SLOW_LIBS)" VIEW_LEF=$(PARTITION_VIEWS)/search_partition.lef \
+		$(call layout,flow/views.tcl,$(PARTITION_VIEWS)/ss.log)
+
+$(PARTITION_VIEWS)/search_partition_ff.lib: $(PARTITION)/final.odb flow/views.tcl
+	@mkdir -p $(PARTITION_VIEWS)
+	$(VIEW_ENV) VIEW_CORNER=ff VIEW_LIBS="$(FAST_LIBS)" $(call layout,flow/views.tcl,$(PARTITION_VIEWS)/ff.log)
+
+$(PARTITION_VIEWS)/search_partition.v: $(PARTITION)/final.odb
+	@mkdir -p $(PARTITION_VIEWS)
+	cp $(PARTITION)/final.v $@
+	cp $(PARTITION)/final.spef $(PARTITION_VIEWS)/search_partition_ss.spef
+	cp $(PARTITION)/final.spef $(PARTITION_VIEWS)/search_partition_ff.spef
+
+partition-views: $(PARTITION_VIEWS)/search_partition_ss.lib $(PARTITION_VIEWS)/search_partition.lef \
+	$(PARTITION_VIEWS)/search_partition_ff.lib $(PARTITION_VIEWS)/search_partition.v
+
+layout-partition: gds partition-views
+
+# Sign-off of the partition, whole or its timing alone between layouts
+signoff-partition: layout-partition
+	signoff run signoff/search_partition.toml --out build/signoff/search_partition
+
+timing-partition: $(PARTITION)/final.odb
+	signoff run signoff/search_partition.toml --only slack,electrical,clocks --out build/signoff/sp_timing
 
 # Floorplan and scan targets: utilization at the floorplan, the rest placed
 CHECK = LEVEL=search_partition openroad -no_splash -exit -threads 1
@@ -143,7 +200,7 @@ picture: $(PARTITION)/search_partition.png
 EQUIVALENCE_DIR := $(shell realpath -m $(PARTITION))/equivalence
 
 $(PARTITION)/equivalence.inputs: FORCE $(PARTITION)/4_global_place.odb
-	@scripts/stamp_inputs.sh $@ $(PARTITION)/4_global_place.v $(RTL) $(EQUIVALENCE_JOB) $(SLOW_LIBS)
+	@scripts/stamp_inputs.sh $@ $(PARTITION)/4_global_place.v $(PARTITION_RTL) $(EQUIVALENCE_JOB) $(SLOW_LIBS)
 
 $(PARTITION)/equivalence.done: $(PARTITION)/equivalence.inputs
 	rm -rf $(EQUIVALENCE_DIR)
@@ -175,5 +232,9 @@ ci:
 
 # Remove what the flow made, and leave other files in the level folders
 clean:
-	rm -rf $(PARTITION)/synth* $(PARTITION)/[0-9]_* $(PARTITION)/equivalence* $(PARTITION)/check_* \
-		$(PARTITION)/picture.log $(PARTITION)/search_partition.png $(TOP)/synth*
+	rm -rf $(PARTITION)/synth* $(PARTITION)/[0-9]_* $(PARTITION)/final* $(PARTITION)/equivalence* $(PARTITION)/check_* \
+		$(PARTITION)/picture.log $(PARTITION)/search_partition.png $(PARTITION)/search_partition.gds $(PARTITION_VIEWS) \
+		$(TOP)/synth*
+
+# Top level layout
+include flow/boomslang/rules.mk

@@ -42,7 +42,8 @@ proc find_macro {entry} {
 }
 set west [lmap entry $west_column { find_macro $entry }]
 set east [lmap entry $east_column { find_macro $entry }]
-set planned [lsort -unique [concat $west $east]]
+set north [lmap entry $north_row { find_macro $entry }]
+set planned [lsort -unique [concat $west $east $north]]
 if {[llength $planned] != [llength $macros]} {
     stage_fail "[llength $macros] macros in the netlist, [llength $planned] in the plan"
 }
@@ -84,7 +85,27 @@ foreach inst [concat $west $east] {
     set column_width [expr {max($column_width, [to_um [[$inst getMaster] getWidth]])}]
 }
 set column_width [expr {$column_width + 2 * $macro_halo}]
-set free_width [expr {$cell_area / $floorplan_utilization / $core_height}]
+
+# Add the north row with its halos to the area that the centre must hold
+if {$north_channel < 2 * $macro_halo} {
+    stage_fail "the north channel of $north_channel um is narrower than two halos"
+}
+set north_blocked 0.0
+set north_width [expr {$north_channel - 2 * $macro_halo}]
+foreach inst $north {
+    set master [$inst getMaster]
+    set width [expr {[to_um [$master getWidth]] + 2 * $macro_halo}]
+    set height [expr {[to_um [$master getHeight]] + 2 * $macro_halo}]
+    if {$height > $core_height} {
+        stage_fail "[$inst getName] is taller than the core"
+    }
+    set north_blocked [expr {$north_blocked + $width * $height}]
+    set north_width [expr {$north_width + $width}]
+}
+set free_width [expr {($cell_area / $floorplan_utilization + $north_blocked) / $core_height}]
+if {$free_width < $north_width} {
+    stage_fail [format "the north row needs %.3f um between the columns, the utilization leaves %.3f" $north_width $free_width]
+}
 set core_width [snap_up [expr {$free_width + 2 * $column_width}] $site_width]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
@@ -117,6 +138,27 @@ proc place_column {column rows orientation side} {
 }
 place_column $west $west_rows $west_orientation west
 place_column $east $east_rows $east_orientation east
+
+# Place the north row against the top halo, either side of the centre channel
+set centre_x [expr {$core_margin + $core_width / 2}]
+set north_top [expr {$core_margin + $core_height - $macro_halo}]
+foreach inst $north entry $north_row side {west east} {
+    set orientation [lindex $entry 2]
+    set master [$inst getMaster]
+    set width [to_um [$master getWidth]]
+    set y [snap_down [expr {$north_top - [to_um [$master getHeight]]}] $macro_pin_pitch]
+    if {$side eq "west"} {
+        set x [snap_down [expr {$centre_x - $north_channel / 2 - $width}] $site_width]
+    } else {
+        set x [snap_up [expr {$centre_x + $north_channel / 2}] $site_width]
+    }
+    $inst setOrient $orientation
+    $inst setLocation [to_dbu $x] [to_dbu $y]
+    $inst setPlacementStatus FIRM
+    set halo [to_dbu $macro_halo]
+    odb::dbBox_create $inst $halo $halo $halo $halo
+    puts [format "floorplan: %s %s at %.3f %.3f" [$inst getName] $orientation $x $y]
+}
 
 # Check every macro against the core, the site grid and the other halos
 set core [$block getCoreArea]
@@ -202,22 +244,33 @@ foreach name $east_pins {
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# Check that every row holds a tap
-set row_taps {}
+# Check that every row, the short ones beside the macros too, holds a tap
+set taps {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $tap_cell} {
-        dict incr row_taps [lindex [$inst getLocation] 1]
+        lassign [$inst getLocation] x y
+        dict lappend taps $y $x
     }
 }
 foreach row [$block getRows] {
-    if {![dict exists $row_taps [lindex [$row getOrigin] 1]]} {
+    set box [$row getBBox]
+    set inside 0
+    if {[dict exists $taps [$box yMin]]} {
+        foreach x [dict get $taps [$box yMin]] {
+            if {$x >= [$box xMin] && $x < [$box xMax]} {
+                set inside 1
+                break
+            }
+        }
+    }
+    if {!$inside} {
         stage_fail "row [$row getName] holds no tap"
     }
 }
-puts "floorplan: [dict size $row_taps] rows, each with taps"
+puts "floorplan: [llength [$block getRows]] rows, each with taps"
 
 # Report the utilization as planned
-set free_area [expr {($core_width - 2 * $column_width) * $core_height}]
+set free_area [expr {($core_width - 2 * $column_width) * $core_height - $north_blocked}]
 puts [format "floorplan: utilization %.1f%% of %.1f um2 outside the macros and halos" [expr {100 * $cell_area / $free_area}] $free_area]
 
 save_stage

@@ -106,6 +106,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     puts "scan: chain $chain holds [llength $order] flops"
 }
 
+# Buffer every port, the stitched scan outputs too
+# A port then drives or loads one small cell beside its pin, whatever logic
+# lies behind it. The clock port is left to the tree.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+
 # Check the stitched netlist
 check_constraints
 check_supplies pins

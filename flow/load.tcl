@@ -13,9 +13,19 @@ proc stage_fail {message} {
     exit 1
 }
 
-# Read the slow corner
-foreach library $::env(SLOW_LIBS) {
-    read_liberty $library
+# Read the slow corner, and the fast one where the stage gets its libraries
+if {[info exists ::env(FAST_LIBS)] && $::env(FAST_LIBS) ne ""} {
+    define_corners slow fast
+    foreach library $::env(SLOW_LIBS) {
+        read_liberty -corner slow $library
+    }
+    foreach library $::env(FAST_LIBS) {
+        read_liberty -corner fast $library
+    }
+} else {
+    foreach library $::env(SLOW_LIBS) {
+        read_liberty $library
+    }
 }
 
 # Read the netlist of synthesis or the database of the stage before
@@ -35,22 +45,29 @@ set block [ord::get_db_block]
 # Read the constraints, failing on any warning
 # A pattern that matches nothing only warns, so the messages of the read are
 # kept in a file of their own and any warning or error there stops the stage.
-set sdc_log $stage_output.sdc.log
-log_begin $sdc_log
-read_sdc $::env(SDC_FILE)
-log_end
-set sdc_messages [open $sdc_log]
-set sdc_problems [lsearch -all -inline -regexp [split [read $sdc_messages] "\n"] {WARNING|ERROR|Warning|Error}]
-close $sdc_messages
-if {[llength $sdc_problems] > 0} {
-    stage_fail "the constraints did not read cleanly:\n[join $sdc_problems \n]"
-}
+# Stages after the clock tree set clock_tree_built first, so that the port
+# delays count from the registers' mean clock arrival.
+proc read_constraints {} {
+    global stage_output scan_enable_port
+    set sdc_log $stage_output.sdc.log
+    log_begin $sdc_log
+    read_sdc $::env(SDC_FILE)
+    log_end
+    set sdc_messages [open $sdc_log]
+    set sdc_problems [lsearch -all -inline -regexp [split [read $sdc_messages] "\n"] {WARNING|ERROR|Warning|Error}]
+    close $sdc_messages
+    if {[llength $sdc_problems] > 0} {
+        stage_fail "the constraints did not read cleanly:\n[join $sdc_problems \n]"
+    }
 
-# Leave scan_en free in the layout
-# The functional constraints hold scan_en at 0, which also turns off every check
-# at the scan flops' SI pins. The layout times the shift paths at the functional
-# clock instead, so that they are constrained and get their hold repair too.
-unset_case_analysis [get_ports $scan_enable_port]
+    # Leave scan_en free in the layout
+    # The functional constraints hold scan_en at 0, which also turns off every
+    # check at the scan flops' SI pins. The layout times the shift paths at the
+    # functional clock instead, so that they are constrained and get their hold
+    # repair too.
+    unset_case_analysis [get_ports $scan_enable_port]
+}
+read_constraints
 
 # Wire values and cells in use
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -97,6 +114,62 @@ proc check_supplies {{reach grid}} {
         stage_fail "[llength $open_pins] supply pins are not connected, such as [join [lrange $open_pins 0 4] {, }]"
     }
     puts "layout: every supply pin connected[expr {$reach eq "grid" ? ", grid checked" : ""}]"
+}
+
+# Count the router's violations and the antenna violations of the stage
+proc check_routing {} {
+    global stage_output stage
+    if {![file exists $stage_output.drc.rpt]} {
+        stage_fail "the router wrote no violation report"
+    }
+    set report [open $stage_output.drc.rpt]
+    set violations [regexp -all -line {^\s*violation type:} [read $report]]
+    close $report
+    set antennas [check_antennas -report_file $stage_output.antenna.rpt]
+    puts "$stage: $violations routing violations, $antennas antenna violations"
+    set summary [open $stage_output.routing w]
+    puts $summary [list routing_violations $violations antenna_violations $antennas]
+    close $summary
+}
+
+# Extract the routed wires, write them and time them at every corner
+# Run this only once the stage's database is written, since extraction drops
+# the router's patches from the database in memory.
+proc extract_wires {spef} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $spef
+    read_wires $spef
+}
+proc read_wires {spef} {
+    set corners [lmap scene [sta::scenes] { $scene name }]
+    if {[llength $corners] > 1} {
+        foreach corner $corners {
+            read_spef -corner $corner $spef
+        }
+    } else {
+        read_spef $spef
+    }
+}
+
+# Report setup and hold with their worst paths, and keep the worst slacks
+# With both corners read, setup binds at the slow one and hold at the fast one.
+proc report_stage_timing {} {
+    global stage_output stage
+    report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
+        > $stage_output.timing.rpt
+    report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
+        >> $stage_output.timing.rpt
+    report_clock_skew -digits 1 >> $stage_output.timing.rpt
+    set figures {}
+    foreach side {max min} name {setup hold} {
+        set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+        set total [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
+        puts [format "%s: %s worst slack %.1f ps, total negative slack %.1f ps" $stage $name $worst $total]
+        lappend figures "${name}_worst_ps" [format %.1f $worst] "${name}_total_negative_ps" [format %.1f $total]
+    }
+    set summary [open $stage_output.slack w]
+    puts $summary $figures
+    close $summary
 }
 
 # Write the database, a DEF for the open tools and a netlist

@@ -43,29 +43,37 @@ foreach inst [$block getInsts] {
         lappend cells $inst
     }
 }
-judge [expr {[llength $macros] == [llength $west_column] + [llength $east_column]}] "macro count" \
+judge [expr {[llength $macros] == [llength $west_column] + [llength $east_column] + [llength $north_row]}] "macro count" \
     "[llength $macros] macros"
 
 # Check the columns: master, path, side, order and orientation
 proc plain_path {inst} { return [string map {\\ {}} [$inst getName]] }
+proc find_macro {master_name pattern} {
+    set found {}
+    foreach inst $::macros {
+        if {[[$inst getMaster] getName] eq $master_name && [regexp -- $pattern [plain_path $inst]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        judge 0 "macro $pattern" "[llength $found] instances of $master_name match"
+        return ""
+    }
+    return [lindex $found 0]
+}
+set column_boxes {}
 foreach side {west east} {
     set column [set ${side}_column]
     set orientation [set ${side}_orientation]
     set previous_top ""
     foreach entry $column {
         lassign $entry master_name pattern
-        set found {}
-        foreach inst $macros {
-            if {[[$inst getMaster] getName] eq $master_name && [regexp -- $pattern [plain_path $inst]]} {
-                lappend found $inst
-            }
-        }
-        if {[llength $found] != 1} {
-            judge 0 "macro $pattern" "[llength $found] instances of $master_name match"
+        set inst [find_macro $master_name $pattern]
+        if {$inst eq ""} {
             continue
         }
-        set inst [lindex $found 0]
         set box [$inst getBBox]
+        dict lappend column_boxes $side $box
         set centre [expr {([$box xMin] + [$box xMax]) / 2}]
         set on_side [expr {$side eq "west" ? $centre < ([$die xMin] + [$die xMax]) / 2 : $centre > ([$die xMin] + [$die xMax]) / 2}]
         judge $on_side "macro [plain_path $inst] side" "$side column"
@@ -77,6 +85,67 @@ foreach side {west east} {
         }
         set previous_top [to_um [$box yMax]]
     }
+}
+
+# Check the north row: between the columns, against the top halo, west to east
+set previous_box ""
+foreach entry $north_row side {west east} {
+    lassign $entry master_name pattern orientation
+    set inst [find_macro $master_name $pattern]
+    if {$inst eq ""} {
+        continue
+    }
+    set box [$inst getBBox]
+    set name [plain_path $inst]
+    judge [expr {[$inst getOrient] eq $orientation}] "macro $name orientation" "[$inst getOrient], planned $orientation"
+    set west_edge [tcl::mathfunc::max {*}[lmap column_box [dict get $column_boxes west] { $column_box xMax }]]
+    set east_edge [tcl::mathfunc::min {*}[lmap column_box [dict get $column_boxes east] { $column_box xMin }]]
+    judge [expr {[$box xMin] > $west_edge && [$box xMax] < $east_edge}] "macro $name between the columns" \
+        [format "%.3f to %.3f um" [to_um [$box xMin]] [to_um [$box xMax]]]
+    set top_gap [to_um [expr {$core_y1 - [$box yMax]}]]
+    judge [expr {$top_gap >= $macro_halo - 1e-6 && $top_gap < $macro_halo + 0.1}] "macro $name at the north" \
+        [format "%.3f um below the core edge" $top_gap]
+    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    set die_centre [expr {([$die xMin] + [$die xMax]) / 2}]
+    judge [expr {$side eq "west" ? $centre < $die_centre : $centre > $die_centre}] "macro $name side" "$side of the centre"
+    if {$previous_box ne ""} {
+        set channel [to_um [expr {[$box xMin] - [$previous_box xMax]}]]
+        judge [expr {abs($channel - $north_channel) < 0.2}] "north channel" \
+            [format "%.3f um, planned %.1f" $channel $north_channel]
+    }
+    set previous_box $box
+}
+
+# Check that every macro's signal pins face the centre line
+proc placed_x {inst x y} {
+    set master [$inst getMaster]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    switch [$inst getOrient] {
+        R0 - MX { set offset $x }
+        R180 - MY { set offset [expr {$width - $x}] }
+        R90 - MYR90 { set offset [expr {$height - $y}] }
+        R270 - MXR90 { set offset $y }
+    }
+    return [expr {[[$inst getBBox] xMin] + $offset}]
+}
+foreach inst $macros {
+    set name [plain_path $inst]
+    set pin_x {}
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        foreach mpin [$mterm getMPins] {
+            foreach geometry [$mpin getGeometry] {
+                lappend pin_x [placed_x $inst [expr {([$geometry xMin] + [$geometry xMax]) / 2}] [expr {([$geometry yMin] + [$geometry yMax]) / 2}]]
+            }
+        }
+    }
+    set box [$inst getBBox]
+    set die_centre [expr {([$die xMin] + [$die xMax]) / 2.0}]
+    set mean_pin [expr {[tcl::mathop::+ {*}$pin_x] / double([llength $pin_x])}]
+    set mean_box [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    judge [expr {abs($mean_pin - $die_centre) < abs($mean_box - $die_centre)}] "macro $name pins" \
+        [format "pin edge at %.3f um, macro centre at %.3f, die centre at %.3f" [to_um $mean_pin] [to_um $mean_box] [to_um $die_centre]]
 }
 
 # Check halos, the core edge and overlaps

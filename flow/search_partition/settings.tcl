@@ -7,20 +7,30 @@ set floorplan_utilization 0.52
 set core_margin 1.08
 set macro_halo 2.0
 
-# Macro columns, south to north, each entry a master and an instance path
-# pattern. The west column is mirrored so that its pins face the centre.
+# Window banks in the edge columns, south to north, each entry a master and an
+# instance path pattern. The west column is mirrored so that its pins face the
+# centre.
 set west_column {
     {fakeram_256x64 {g_window\[0\]}}
     {fakeram_256x64 {g_window\[1\]}}
-    {fakeram7_128x64 {current_left}}
 }
 set west_orientation MY
 set east_column {
     {fakeram_256x64 {g_window\[2\]}}
     {fakeram_256x64 {g_window\[3\]}}
-    {fakeram7_128x64 {current_right}}
 }
 set east_orientation R0
+
+# Current store side by side at the north of the centre, west to east
+# The left macro is mirrored and the right one is not, so both pin edges face a
+# channel on the centre line that opens south onto the difference lanes, and
+# neither shares a side channel with the pins of window bank 1 or 3. Neither
+# is turned, because their M4 pins would then stand across the M4 tracks.
+set north_row {
+    {fakeram7_128x64 {current_left} MY}
+    {fakeram7_128x64 {current_right} R0}
+}
+set north_channel 8.0
 set macro_pin_layer M4
 
 # Interface pins on the south edge, west to east, each bus in ascending bit order
@@ -55,5 +65,38 @@ set scan_enable_port scan_en
 set scan_chains 2
 set synchronizer_first_stage {\.stage1(\[[0-9]+\])?}
 
-# Placement
+# Placement, with a buffer at every port
 set place_density 0.65
+set port_buffer_cell BUFx4_ASAP7_75t_L
+
+# Clock tree
+# The tree is built to the clock slew limit at the slow corner, in ps, on M5
+# wire values. Each SRAM clock pin gets a buffer of its own, placed this far
+# beyond the pin edge, clear of the halo.
+set clock_wire_layer M5
+set clock_max_slew 60
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size 20
+set clock_cluster_diameter 20
+set sram_clock_pin clk
+set sram_clock_buffer BUFx6f_ASAP7_75t_L
+set sram_buffer_offset 2.5
+
+# Repair margins in ps, kept until the routed layout is extracted
+set setup_margin 10
+set hold_margin 15
+
+# Global routing
+set global_route_adjustment 0.25
+
+# Fillers, and every cell that carries no logic
+# Each flavour has its own fillers, since a gap takes the implant of its
+# neighbours.
+set filler_cells {}
+foreach flavour {L SL} {
+    foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend filler_cells ${name}_ASAP7_75t_$flavour
+    }
+}
+set physical_cells {TAPCELL* DECAP* FILLER*}

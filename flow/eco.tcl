@@ -1,0 +1,41 @@
+# Timing repair on the routed layout
+
+set clock_tree_built 1
+source flow/load.tcl
+set_propagated_clock [all_clocks]
+
+# Time the routed wires as the stage before extracted them
+read_wires [file rootname $stage_input].spef
+report_stage_timing
+file rename -force $stage_output.timing.rpt $stage_output.before.rpt
+set setup_worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+
+# Repair what is left and route the nets that changed
+# The fillers come out first to leave room for new and larger cells.
+if {$setup_worst < 0 || $hold_worst < 0 || $limits > 0} {
+    puts [format "eco: repairing setup %.1f ps, hold %.1f ps, %d limit violations" $setup_worst $hold_worst $limits]
+    remove_fillers
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin 0
+    repair_timing -hold -hold_margin 0
+    detailed_placement
+    global_route -end_incremental
+    set bottom_layer [lindex [split $signal_layers -] 0]
+    set top_layer [lindex [split $signal_layers -] 1]
+    detailed_route -output_drc $stage_output.drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+    check_routing
+    filler_placement $filler_cells
+    check_placement -verbose
+    check_supplies
+} else {
+    puts "eco: nothing to repair"
+}
+save_stage
+
+# Report timing on the extracted wires
+extract_wires $stage_output.spef
+check_constraints
+report_stage_timing
