@@ -1,0 +1,58 @@
+Runs
+====
+
+Each row is a run that reached the stage named. Slacks are the worst at the
+slow corner (setup) and the fast corner (hold), in ps, from the flow's own
+timing at that stage unless the row says sign-off. Area is the die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 10 14 8 8 8 12 8 18
+
+   * - run
+     - level
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+   * - P1
+     - partition
+     - 6357282
+     - placement
+     - +151.4
+     - 0
+     - 
+     - 
+     - 
+     - 78.1 x 116.1 um
+   * - T1
+     - top
+     - 52acd84
+     - global route
+     - +56.1
+     - 0
+     - +10.0
+     - 1,473 tracks over reserve, none over capacity
+     - 
+     - 408.7 x 212.2 um
+   * - P2
+     - partition
+     - ca124bc
+     - sign-off (OPEN)
+     - +153.0
+     - 0
+     - +13.0
+     - 0
+     - 0
+     - 99.0 x 92.3 um
+
+Records
+-------
+
+* P1: trial synthesis and placement of the partition
+* T1: top placement and the spine height
+* P2: partition to GDS and its first whole sign-off
