@@ -32,3 +32,10 @@ equivalence = cp $(EQUIVALENCE_JOB) $(1)/job.yaml && cd $(1) && $(EQCHECK) --con
 # The top's layout settings read the tool's own settings from LAYOUT_HOOK.
 # $(1): stage script, $(2): log file
 top_layout = LAYOUT_HOOK=tools/laypnr_top.tcl $(LAYPNR) -threads $(TOP_THREADS) -no_splash -exit -log $(2) $(1)
+
+# Project checks
+# Their scripts take these command lines from the environment. The simulator
+# gets the sources, the top, defines and plusargs appended, the timer a log
+# and a script. Flat timing runs four timer sessions side by side.
+check_simulator = $(POPPY) sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) --timescale 1ns/1ps --seed 1
+check_timer = $(LAYPNR) -threads 1 -no_splash -exit
