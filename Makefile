@@ -238,3 +238,6 @@ clean:
 
 # Top level layout
 include flow/boomslang/rules.mk
+
+# Own checks of the targets that sign-off does not measure
+include scripts/checks.mk

@@ -1,0 +1,15 @@
+name,figure,value
+search_partition,bench_candidates_per_cycle,8
+search_partition,bench_cycles_per_mb,1083.6
+search_partition,cell_area_um2,2726.42
+search_partition,core_area_um2,4986.59
+search_partition,die_area_um2,9144.98
+search_partition,excepted_endpoints,0
+search_partition,exceptions,2
+search_partition,hold_slack_ns,0.013039
+search_partition,period_ns,0.909
+search_partition,power_mw,45.4767
+search_partition,setup_slack_ns,0.152996
+search_partition,synth_cells,12249
+search_partition,timed_endpoints,16068
+search_partition,wire_length_um,112105

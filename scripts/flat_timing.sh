@@ -1,0 +1,118 @@
+#!/usr/bin/env bash
+# Flat timing across the hierarchy, every mode at both corners
+#
+# Usage, from the project's root: scripts/flat_timing.sh [extracted|estimated]
+# TIMER holds the timer's command, SLOW_LIBS and FAST_LIBS the cells' and
+# SRAMs' Liberty of each corner, as scripts/checks.mk sets them. Estimated
+# parasitics stand in for a level that has no extracted SPEF yet, as a trial
+# only.
+set -euo pipefail
+
+parasitics=${1:-extracted}
+timer=${TIMER:?TIMER is not set; run this through make flat-timing}
+: "${SLOW_LIBS:?SLOW_LIBS is not set}" "${FAST_LIBS:?FAST_LIBS is not set}"
+export PLATFORM_DIR=${PLATFORM_DIR:-build/platform/asap7}
+folder=build/checks/flat_$parasitics
+start=$SECONDS
+case $parasitics in
+    extracted|estimated) ;;
+    *)
+        echo "flat: unknown parasitics mode $parasitics" >&2
+        exit 1
+        ;;
+esac
+rm -rf "$folder"
+mkdir -p "$folder"
+
+# Find a level's final netlist and SPEF of each corner
+# The sign-off run's copies are taken unless the layout is newer. In the
+# estimated mode a level without them is estimated from its last placed stage.
+find_level() {
+    local name=$1 level_dir=build/$1 signoff_dir=build/signoff/$1
+    netlist= slow_spef= fast_spef=
+    if [ -f "$signoff_dir/layout/final.v" ] && [ -f "$signoff_dir/parasitics/SS.spef" ] \
+        && [ -f "$signoff_dir/parasitics/FF.spef" ] && ! [ "$level_dir/final.spef" -nt "$signoff_dir/parasitics/SS.spef" ]; then
+        netlist=$signoff_dir/layout/final.v
+        slow_spef=$signoff_dir/parasitics/SS.spef
+        fast_spef=$signoff_dir/parasitics/FF.spef
+    elif [ -f "$level_dir/final.v" ] && [ -f "$level_dir/final.spef" ]; then
+        netlist=$level_dir/final.v
+        slow_spef=$level_dir/final.spef
+        fast_spef=$level_dir/final.spef
+    elif [ "$parasitics" = estimated ]; then
+        # Take stages in order while each is newer than the one before
+        local stage last=
+        for stage in "$level_dir"/[0-9]_*.odb; do
+            [ -f "$stage" ] || continue
+            if [ -n "$last" ] && [ "$last" -nt "$stage" ]; then
+                break
+            fi
+            last=$stage
+        done
+        case $last in
+            */[4-9]_*)
+                netlist=${last%.odb}.v
+                slow_spef=$folder/${name}_estimated.spef
+                fast_spef=$slow_spef
+                echo "flat: estimating the parasitics of $last"
+                LEVEL=$name ESTIMATE_DB=$last ESTIMATE_SPEF=$slow_spef \
+                    $timer -log "$folder/${name}_estimate.log" scripts/flat_estimate.tcl > /dev/null || {
+                    echo "flat: FAIL  estimate of $name, see $folder/${name}_estimate.log"
+                    exit 1
+                }
+                ;;
+        esac
+    fi
+    if [ -z "$netlist" ]; then
+        echo "flat: FAIL  missing SPEF of $name: no $signoff_dir/parasitics/SS.spef and FF.spef, no $level_dir/final.spef"
+        exit 1
+    fi
+    echo "flat: $name from $netlist, $slow_spef and $fast_spef"
+}
+find_level search_partition
+partition_netlist=$netlist partition_slow=$slow_spef partition_fast=$fast_spef
+find_level boomslang
+top_netlist=$netlist top_slow=$slow_spef top_fast=$fast_spef
+
+# Time each mode and corner in a session of its own, side by side
+pids=()
+for mode in func shift; do
+    for corner in ss ff; do
+        if [ $corner = ss ]; then
+            libs=$SLOW_LIBS top_spef=$top_slow partition_spef=$partition_slow
+        else
+            libs=$FAST_LIBS top_spef=$top_fast partition_spef=$partition_fast
+        fi
+        FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_PARASITICS=$parasitics FLAT_SDC=constraints/boomslang_$mode.sdc \
+        FLAT_LIBS=$libs FLAT_TOP_NETLIST=$top_netlist FLAT_TOP_SPEF=$top_spef \
+        FLAT_PARTITION_NETLIST=$partition_netlist FLAT_PARTITION_SPEF=$partition_spef \
+        FLAT_REPORT=$folder/${mode}_$corner \
+            timeout 1800 $timer -log "$folder/${mode}_$corner.log" scripts/flat_timing.tcl > /dev/null 2>&1 &
+        pids+=($!)
+        echo "flat: timing $mode at $corner, log in $folder/${mode}_$corner.log"
+    done
+done
+status=0
+for pid in "${pids[@]}"; do
+    wait "$pid" || status=1
+done
+
+# Collect the worst slacks
+failures=0
+for mode in func shift; do
+    for corner in ss ff; do
+        run=$folder/${mode}_$corner
+        grep -h '^flat: ' "$run.log" | grep -v '^flat: \(mode\|linked\|timing\)' || true
+        if [ ! -f "$run.summary" ] || [ "$(grep -c '^flat: pass' "$run.summary")" -ne 2 ] \
+            || ! grep -qx "flat: $mode passed" "$run.log"; then
+            failures=$((failures + 1))
+        fi
+    done
+done
+cat "$folder"/*.summary > "$folder/summary.txt" 2>/dev/null || true
+echo "flat: $parasitics parasitics, worst paths in $folder/*.rpt, took $((SECONDS - start)) s"
+if [ $failures -gt 0 ] || [ $status -ne 0 ]; then
+    echo "flat: FAIL  $failures of 4 mode and corner runs"
+    exit 1
+fi
+echo "flat: passed"
