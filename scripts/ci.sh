@@ -27,7 +27,7 @@ step() {
 }
 
 for level in search_partition boomslang; do
-    step "function-$level" signoff run "signoff/$level.toml" --only lock,design,bench,mutants --out "build/ci/signoff-$level"
+    step "function-$level" signoff run "signoff/$level.toml" --only lock,design,bench,coverage,mutants -j 8 --out "build/ci/signoff-$level"
 done
 
 step flow-partition make place-partition-ci
@@ -35,6 +35,7 @@ step eqcheck-partition make eqcheck-partition
 step floorplan-check make check-floorplan
 step early-partition make early-partition
 step early-top make early-top
+step latency make latency
 
 echo
 if ((failed)); then
