@@ -231,16 +231,24 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-The partition's interface is on its south edge in R0. Window banks 0 and 1 and
-the left current macro stand in a column on the west edge, mirrored (MY) so
-that their pins face east. Banks 2 and 3 and the right current macro stand on
-the east edge in R0, pins facing west. The alignment network, the difference
-lanes and the adder trees fill the centre between the two columns, with the
-write path and the sequencer near the south edge.
+The partition's interface is on its south edge in R0. Window banks 0 and 1
+stand in a column on the west edge, mirrored (MY) so that their pins face east.
+Banks 2 and 3 stand on the east edge in R0, pins facing west. The two
+current-store macros sit side by side at the north of the centre, the left one
+mirrored and the right one in R0, so that both pin edges face an 8 um channel
+that opens south onto the difference lanes. The alignment network, the
+difference lanes and the adder trees fill the centre, with the write path and
+the sequencer near the south edge.
 
-A column of three macros is 42 + 42 + 21.6 = 105.6 um tall. With halos of 2 um
-between the macros and at the core edge, the column needs 113.6 um of core
-height. The macros take 3,531 um\ :sup:`2`.
+The height follows from the macro columns. Two window banks are 84 um tall, and
+with 2 um halos between them and at the core edge the column needs 90.2 um of
+core height. The first plan stacked a current-store macro on each column, which
+needs 113.6 um, and with the partition's synthesized area that gave a top of
+only 1.26:1. The width follows from the starting utilization of 52%, taken as
+standard-cell area over the core area outside the macros and their halos. The
+partition synthesizes to about 12,250 cells and 2,040 um\ :sup:`2`, which gives
+a core of 96.9 x 90.2 um and a die of 99.0 x 92.3 um. The macros take
+3,531 um\ :sup:`2`.
 
 Top
 ~~~
@@ -254,6 +262,27 @@ south, so every east-west signal of the top runs in the spine. The stream pins
 on the south edge connect to the spine on M7 over the south row, and a row of
 standard cells along the south edge holds the port buffers. Plain vertical
 channels between partitions are at most 12 um wide.
+
+Four partitions of 99.0 um with three channels of 3.4 um and the edge margins
+give a width of 408.7 um. The height is two partitions of 92.3 um, the spine
+and a two-row band of port buffers along the south edge, 212.2 um in all, so
+the top is 1.93:1. The spine is 84 rows (22.7 um) tall. That height was set by
+global routing after the clock tree: the busiest east-west cut carries about
+550 to 680 nets, and a spine of 64 rows still had gcell edges over their track
+count there.
+
+Port budgets of the partition
+-----------------------------
+
+Every partition port is registered on both sides, and the top's clock tree
+reaches each partition's clock pin early by the partition's own insertion
+delay, so the registers on both sides of the boundary see the same edge. Of
+the 909 ps period the top takes 500 ps for its clock-to-output and the wire
+along the spine, and the partition keeps 409 ps, less uncertainty and setup,
+for its pin-to-register and register-to-pin paths. The partition's
+constraints therefore set 500 ps of input and output delay on its data ports,
+counted from the mean clock arrival at its registers. Scan ports get 40% of
+the period, as at the top.
 
 Power
 -----
