@@ -46,13 +46,28 @@ later window beat. A watchdog ends a run that hangs. Every run ends with
        ``result_ready``
    * - ``+test=rows +seed=2``
      - row boundaries with four channels and with one channel, including the
-       first two updates of a row sent before the first packet
+       first two updates of a row sent before the first packet; per channel, a
+       row whose every one-block update holds back its last beats and sends
+       them 1,068 to 1,083 cycles after the last row of the packet before it,
+       each partition at a different offset, so that for every partition and
+       channel an update completes in the cycle in which the search before it
+       is reported; then
+       updates sent as early as the steering rule allows while packets are
+       held back, so that the gate must hold beats
    * - ``+test=texture +seed=3``
      - flat and repeated-texture pictures with random predicted vectors, for
        the tie rules of both levels
    * - ``+test=weights +seed=4``
      - weighted prediction at a field height of 540 on macroblock row 33, a
-       zero reference sum, weight clamping and both sum banks
+       zero reference sum, weight clamping and both sum banks; fields of one
+       macroblock, two per channel in each of two rounds, with
+       ``result_ready`` held low until headers wait, so that every bank of
+       every channel is cleared and summed again and field ends meet a nearly
+       full result queue with an even and an odd count of motion words ahead;
+       a ``STATUS`` clear of a channel's bit moved cycle by cycle over its
+       field end by bisection, writes of the other bits at the cycles where
+       the outcome changes, and ``WEIGHT`` reads bisected over the register's
+       update
    * - ``+test=field +seed=5``
      - one whole field at a field height of 16, with negative and clamped
        offsets and the right-edge padding
@@ -61,12 +76,16 @@ later window beat. A watchdog ends a run that hangs. Every run ends with
        edges
    * - ``+test=ring +seed=7``
      - writes and reads of every register, unmapped and read-only addresses,
-       pass-through frames, responses passing through, a request while busy
+       pass-through frames, responses passing through, a request while busy,
+       frames back to back while a response is pending (with a request for
+       this node among them), forwarded command words cut off by an idle
+       cycle
    * - ``+test=resets +seed=8``, ``+seed=9``
      - core reset alone in mid-traffic, ring reset alone in mid-access, both
        together, each at its minimum length, swept over the cycles of a
-       ring-to-core transfer, with an access in the first cycle after each
-       reset; from a random start state
+       ring-to-core transfer (reads of ``IDENT`` and of a ``FIELD_HEIGHT``
+       away from its reset value, and writes), with an access in the first
+       cycle after each reset; from a random start state
 
 Other checks
 ------------
@@ -86,12 +105,39 @@ Other checks
    * - ``make check-channels``
      - the plain channels of the top at most 12 um
 
+Timing sweeps
+-------------
+
+Some rules matter only when two events fall in one cycle, and the bench cannot
+see inside the design. It moves one event by a cycle at a time against a
+reference that it sees at the ports. The steering sweep counts from the
+acceptance of a packet's last row, which starts the search when its update is
+complete. Its offsets are centred on the cycle at which, in the present RTL,
+the steering counts *U* and *S* of a partition and channel change together
+(1,076 cycles after the packet), found with a copy of the RTL that reports it.
+If the partition's latency changes by more than seven cycles, centre them
+again. The field-end sweeps place the header so
+that a ring command word arrives a chosen number of core cycles after it, and
+find the cycle where the outcome changes by bisection.
+
+A read across a core reset may end with ``error``, or return the register's
+old value, or its reset value if it was served after the reset. A read that
+returns the reset value without ``error`` before ``core_rst_n`` has risen is a
+fault, because it can have been served neither before nor after the reset.
+
 Not yet tested
 --------------
 
-These cases are specified but no run checks them yet: a ``STATUS`` bit set by
-the core and cleared by the ring in the same cycle, a ``WEIGHT`` read that
-lands on a field end, a forwarded ring word cut off by an idle cycle, and
-back-to-back ring frames while a response is pending. A ``LAMBDA`` write
-during traffic is checked only loosely, since each macroblock may use the old
-or the new value.
+When a ring write clears a ``STATUS`` bit in the cycle in which the core sets
+it, the bit must stay set. At the ports this cannot be told apart from a write
+one cycle later. ``test=weights`` therefore checks that a clear well before
+the field end leaves the bit set and one well after clears it, finds the cycle
+where the outcome changes, and checks that a write of the other bits never
+loses the bit in the cycles around it. A ``LAMBDA`` write during traffic is
+checked only loosely, since each macroblock may use the old or the new value.
+
+One mutant of the sign-off check stays alive, because no legal test can see
+it: the valid bit of a partition's macro stage (``pixel_aligner``) not cleared
+by reset. The shortest legal core reset holds a partition in reset for many
+cycles, long enough for its pipeline to empty, and both ``test=resets`` runs
+pass with it from a random start state.

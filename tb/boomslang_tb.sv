@@ -509,6 +509,7 @@ module boomslang_tb;
   int recon_gap_longest;
   int cur_gap_percent;
   int cur_gap_longest;
+  int cur_header_gap;
   int result_stall_percent;
   int result_stall_longest;
 
@@ -665,6 +666,8 @@ module boomslang_tb;
   int cur_junk_accepted;
   longint first_header_cycle;
   int headers_accepted;
+  int cur_header_wait;
+  longint packet_done_cycle [int];
 
   function automatic void cur_accepted(cur_beat_t beat);
     macroblock_record record;
@@ -687,6 +690,8 @@ module boomslang_tb;
       if (cur_rows_left == 0)
         fail("sender: row beat outside a packet");
       cur_rows_left--;
+      if (cur_rows_left == 0)
+        packet_done_cycle[int'(beat.macroblock)] = core_cycle;
     end
   endfunction
 
@@ -717,6 +722,7 @@ module boomslang_tb;
     cur_junk_accepted = 0;
     first_header_cycle = 0;
     headers_accepted = 0;
+    cur_header_wait = 0;
     forever begin
       @(core_tick);
       if (cur_valid && cur_ready_seen) begin
@@ -736,13 +742,16 @@ module boomslang_tb;
       if (!cur_valid) begin
         if (cur_gap > 0) begin
           cur_gap--;
+        end else if (gen.cur_queue.size() > 0 && gen.cur_queue[0].header && cur_header_wait < cur_header_gap) begin
+          cur_header_wait++;
         end else if (gen.cur_queue.size() > 0) begin
           cur_beat = gen.cur_queue.pop_front();
           cur_valid = 1'b1;
+          cur_header_wait = 0;
         end
       end
       cur_waiting = !cur_valid && gen.cur_queue.size() > 0 ? cur_waiting + 1 : 0;
-      if (cur_waiting > cur_gap_longest + 1)
+      if (cur_waiting > cur_gap_longest + cur_header_gap + 1)
         fail("sender contract: packet held back");
       cur_header = cur_valid ? cur_beat.header : 1'b0;
       cur_data = cur_valid ? cur_beat.data : 128'h0;
@@ -773,6 +782,7 @@ module boomslang_tb;
   longint macroblocks_checked;
   longint last_result_cycle;
   longint first_result_cycle;
+  longint weight_word_cycle;
   bit result_flush;
 
   function automatic void check_result(logic [63:0] word);
@@ -805,6 +815,8 @@ module boomslang_tb;
       end
     end else begin
       k = result_position - REFERENCES;
+      if (k == REFERENCES - 1)
+        weight_word_cycle = core_cycle;
       if (word != record.weights[k])
         fail($sformatf("macroblock %0d weight %0d: got %h (%s), expected %h (%s)", record.number, k, word,
                        describe_word(word), record.weights[k], describe_word(record.weights[k])));
@@ -905,6 +917,7 @@ module boomslang_tb;
     logic [63:0] input_cycle;
     logic delayed;
     logic command;
+    logic lone;
   } forward_t;
 
   ring_slot_t ring_plan [$];
@@ -918,6 +931,8 @@ module boomslang_tb;
   bit response_started;
   bit response_done;
   bit response_lost;
+  bit response_bound_waived;
+  bit ring_input_previous;
   bit access_outstanding;
   bit access_write;
   logic [7:0] access_address;
@@ -940,6 +955,7 @@ module boomslang_tb;
     ring_delay_burst = 1'b0;
     ring_out_second = 1'b0;
     ring_out_forward = 1'b0;
+    ring_input_previous = 1'b0;
     if (access_outstanding && !response_done)
       response_lost = 1'b1;
     node_busy = 1'b0;
@@ -972,13 +988,13 @@ module boomslang_tb;
         head = forward_queue.pop_front();
         if (ring_out_data !== head.word)
           fail($sformatf("ring forwarded command %h, expected %h", ring_out_data, head.word));
-        ring_out_second = 1'b1;
+        ring_out_second = !head.lone;
         ring_out_forward = 1'b1;
       end else if (node_busy && !response_started) begin
         response_started = 1'b1;
         response_command = ring_out_data;
         response_latency = ring_cycle - pending_arrival;
-        if (response_latency > RESPONSE_LIMIT)
+        if (response_latency > RESPONSE_LIMIT && !response_bound_waived)
           fail($sformatf("ring response left %0d cycles after its command arrived", response_latency));
         ring_out_second = 1'b1;
         ring_out_forward = 1'b0;
@@ -999,13 +1015,28 @@ module boomslang_tb;
   function automatic void ring_parse_input(bit valid, logic [15:0] word);
     forward_t entry;
     if (!valid) begin
+
+      // Cut-off forwarded command leaves alone
+      if (ring_in_command && ring_forward_frame) begin
+        if (forward_queue.size() > 0 && forward_queue[forward_queue.size() - 1].command
+            && longint'(forward_queue[forward_queue.size() - 1].input_cycle) == ring_cycle - 1)
+          forward_queue[forward_queue.size() - 1].lone = 1'b1;
+        else if (ring_out_second && ring_out_forward)
+          ring_out_second = 1'b0;
+      end
       ring_in_command = 1'b0;
       ring_delay_burst = 1'b0;
+      ring_input_previous = 1'b0;
       return;
     end
     entry.input_cycle = 64'(ring_cycle);
     entry.delayed = ring_delay_burst;
+    entry.lone = 1'b0;
     if (!ring_in_command) begin
+
+      // Back-to-back frames while a response is pending lift its 16-cycle bound.
+      if (ring_input_previous && node_busy && !response_started)
+        response_bound_waived = 1'b1;
       ring_in_command = 1'b1;
       frame_command = word;
       frame_cycle = ring_cycle;
@@ -1033,11 +1064,13 @@ module boomslang_tb;
         node_busy = 1'b1;
         response_started = 1'b0;
         response_done = 1'b0;
+        response_bound_waived = 1'b0;
         pending_command = frame_command;
         pending_data = word;
         pending_arrival = frame_cycle + 1;
       end
     end
+    ring_input_previous = 1'b1;
   endfunction
 
   bit ring_out_unknown_allowed;
@@ -1214,6 +1247,7 @@ module boomslang_tb;
     recon_gap_longest = 6;
     cur_gap_percent = cur_gaps;
     cur_gap_longest = 12;
+    cur_header_gap = 0;
     result_stall_percent = stalls;
     result_stall_longest = 40;
   endtask
@@ -1363,6 +1397,9 @@ module boomslang_tb;
   endtask
 
   // Row starts with one channel and with several
+  int sweep_points;
+  int sweep_offset;
+
   task automatic test_rows();
     note("rows: one channel");
     gen.add_rows(4'b0010, 2, 3, 0, 3, 1'b0);
@@ -1374,6 +1411,92 @@ module boomslang_tb;
     gen.order = ORDER_SEQUENTIAL;
     gen.add_rows(4'b1001, 12, 2, 0, 2, 1'b0);
     wait_idle("two channels");
+    gen.order = ORDER_RANDOM;
+    sweep_points = 16;
+    sweep_offset = 1068;
+    void'($value$plusargs("sweep_points=%d", sweep_points));
+    void'($value$plusargs("sweep_offset=%d", sweep_offset));
+    for (int c = 0; c < CHANNELS; c++)
+      steering_sweep(c, 20 + c, sweep_points, sweep_offset);
+    note("rows: updates sent as early as allowed, packets held back");
+    cur_header_gap = 1200;
+    gen.add_rows(4'hf, 30, 1, 0, 3, 1'b0);
+    wait_idle("early updates");
+    cur_header_gap = 0;
+  endtask
+
+  // Each partition's last beat lands on its own cycle around the end of the search before it, so that the
+  // steering count of every partition goes up and down in one cycle somewhere in the sweep.
+  task automatic steering_sweep(int channel, int row, int points, int first_offset);
+    recon_beat_t first_part [$][$];
+    recon_beat_t last_beats [$];
+    cur_beat_t packet [$][$];
+    int numbers [$];
+    int latest;
+    longint anchor;
+    note($sformatf("rows: steering sweep on channel %0d, last beats %0d to %0d cycles after the packet",
+                   channel, first_offset, first_offset + 8 * ((points + 7) / 8) - 1));
+
+    // Split each update at its last beats
+    for (int m = 0; m <= points; m++) begin
+      recon_beat_t beats [$];
+      cur_beat_t rows [$];
+      numbers.push_back(gen.macroblocks);
+      for (int p = 0; p < PARTITIONS; p++)
+        last_beats.push_back('0);
+      gen.add_macroblock(channel, m, row, m == 0, 1'b0);
+      while (gen.recon_queue.size() > 0) begin
+        recon_beat_t beat;
+        int slot;
+        beat = gen.recon_queue.pop_front();
+        slot = PARTITIONS * m + 2 * int'(beat.tag[3:2]) + int'(beat.tag[4]);
+        if (m > 0 && beat.tag[12])
+          last_beats[slot] = beat;
+        else
+          beats.push_back(beat);
+      end
+      while (gen.cur_queue.size() > 0)
+        rows.push_back(gen.cur_queue.pop_front());
+      first_part.push_back(beats);
+      packet.push_back(rows);
+    end
+    latest = first_offset + 8 * ((points + 7) / 8) + 8;
+
+    // Row start before its packet
+    foreach (first_part[0][i])
+      gen.recon_queue.push_back(first_part[0][i]);
+    while (gen.recon_queue.size() > 0 || recon_valid)
+      @(core_tick);
+    foreach (packet[0][i])
+      gen.cur_queue.push_back(packet[0][i]);
+    for (int m = 0; m < points; m++) begin
+      anchor = core_cycle;
+      while (!packet_done_cycle.exists(numbers[m])) begin
+        @(core_tick);
+        if (core_cycle - anchor > 20000)
+          fail($sformatf("steering sweep on channel %0d: packet %0d not taken", channel, m));
+      end
+      anchor = packet_done_cycle[numbers[m]];
+
+      // Next update without its last beats
+      while (core_cycle < anchor + 16)
+        @(core_tick);
+      foreach (first_part[m + 1][i])
+        gen.recon_queue.push_back(first_part[m + 1][i]);
+
+      // Rotate the last beats over the partitions
+      while (core_cycle < anchor + first_offset + 8 * (m / 8) - 1)
+        @(core_tick);
+      for (int i = 0; i < PARTITIONS; i++)
+        gen.recon_queue.push_back(last_beats[PARTITIONS * (m + 1) + (i - m % PARTITIONS + PARTITIONS) % PARTITIONS]);
+
+      // Next packet after the search
+      while (core_cycle < anchor + latest)
+        @(core_tick);
+      foreach (packet[m + 1][i])
+        gen.cur_queue.push_back(packet[m + 1][i]);
+    end
+    wait_idle($sformatf("steering sweep on channel %0d", channel));
   endtask
 
   // Tie rules: flat and repeated pictures with random predicted vectors
@@ -1436,6 +1559,200 @@ module boomslang_tb;
     ring_expect(1'b0, STATUS_ADDRESS, 16'h0);
     ring_expect(1'b1, STATUS_ADDRESS, 16'hffff);
     ring_expect(1'b0, STATUS_ADDRESS, 16'h0);
+
+    // Keep to two fields per channel and round, because a third field's beats could reach the first bank
+    // before that bank's calculation starts.
+    note("weights: one-macroblock fields under held results, both banks of every channel twice");
+    for (int c = 0; c < CHANNELS; c++)
+      scene.set_channel(c, TEXTURE, 0);
+    for (int round = 0; round < 2; round++) begin
+      hold_results(1000000);
+      for (int field = 0; field < 2; field++)
+        for (int c = 0; c < CHANNELS; c++) begin
+          int row;
+          bit leading;
+          row = 2 + 2 * round + field;
+
+          // Four motion words ahead shift the queue's free room by half a field end.
+          leading = round == 1 && field == 0 && c == 0;
+          if (leading)
+            gen.add_macroblock(c, 0, row, 1'b1, 1'b0);
+          gen.add_macroblock(c, leading ? 1 : 0, row, !leading, 1'b1);
+        end
+      hold_until_blocked();
+      wait_idle($sformatf("held fields, round %0d", round));
+    end
+    check_registers();
+
+    note("weights: ring accesses around a field end");
+    field_end_race(1);
+  endtask
+
+  // Hold results until headers wait
+  task automatic hold_until_blocked();
+    int quiet;
+    int mark;
+    longint start;
+    start = core_cycle;
+    quiet = 0;
+    mark = headers_accepted;
+    while (quiet < 3000 && core_cycle - start < 30000) begin
+      @(core_tick);
+      if (headers_accepted != mark) begin
+        mark = headers_accepted;
+        quiet = 0;
+      end else begin
+        quiet++;
+      end
+    end
+    if (gen.cur_queue.size() > 0 || cur_valid)
+      note($sformatf("results held for %0d cycles, until headers waited", core_cycle - start));
+    else
+      note($sformatf("results held for %0d cycles, every header taken", core_cycle - start));
+    hold_results(0);
+  endtask
+
+  // Field end with a ring access at a given lead
+  task automatic field_end_access(int channel, int column, int lead, bit write, logic [7:0] address,
+                                  logic [15:0] data, output bit error, output logic [15:0] value,
+                                  output longint latency);
+    cur_beat_t rows [$];
+    macroblock_record record;
+    longint ring_target;
+    longint header_target;
+    real ring_time;
+    bit lost;
+
+    // Alternate two flat pictures whose weight and offset both differ
+    if (column % 2 == 0) begin
+      scene.set_channel(channel, FLAT, 20);
+      scene.current_value[channel] = 255;
+    end else begin
+      scene.set_channel(channel, FLAT, 100);
+    end
+    gen.add_macroblock(channel, column, 0, column == 0, 1'b1);
+    record = gen.expected[gen.expected.size() - 1];
+    while (gen.cur_queue.size() > 0)
+      rows.push_back(gen.cur_queue.pop_front());
+    while (gen.recon_queue.size() > 0 || recon_valid)
+      @(core_tick);
+
+    // Place the header against the ring cycle
+    ring_target = ring_cycle + 8 + (lead + 32) / 11;
+    ring_time = RING_PHASE + real'(ring_target - 1) * RING_PERIOD + RING_PERIOD / 4.0;
+    header_target = longint'((ring_time - core_period / 4.0) / core_period) - lead;
+    ring_start(write, address, data, ring_target);
+    while (core_cycle < header_target - 1)
+      @(core_tick);
+    foreach (rows[i])
+      gen.cur_queue.push_back(rows[i]);
+    while (ring_cycle <= ring_target)
+      @(ring_tick);
+    ring_finish(error, value, lost);
+    if (lost)
+      fail("ring access around a field end lost");
+    wait_idle("field end");
+    latency = weight_word_cycle - record.header_cycle;
+  endtask
+
+  // STATUS clear around a field end
+  task automatic status_clear_point(int channel, int column, int lead, logic [5:0] mask, output bit ready,
+                                    output longint latency);
+    bit error;
+    bit lost;
+    logic [15:0] value;
+    logic [5:0] expected;
+    if (!mask[channel])
+      ring_expect(1'b1, STATUS_ADDRESS, 16'(1 << channel));
+    field_end_access(channel, column, lead, 1'b1, STATUS_ADDRESS, 16'(mask), error, value, latency);
+    if (error || value !== 16'(mask))
+      fail($sformatf("STATUS write around a field end returned error %0d data %h", error, value));
+    ring_access(1'b0, STATUS_ADDRESS, 16'h0, error, value, lost);
+    expected = model.status & ~mask;
+    ready = value[channel];
+    if (!mask[channel] && !ready)
+      fail($sformatf("STATUS bit %0d lost by a write of %h %0d cycles after the header", channel, mask, lead));
+    expected[channel] = ready;
+    if (error || value !== 16'(expected))
+      fail($sformatf("STATUS %h after a write of %h around a field end, expected %h", value, mask, expected));
+    model.status = expected;
+  endtask
+
+  // Ring accesses around field ends
+  task automatic field_end_race(int channel);
+    int column;
+    int low;
+    int high;
+    bit ready;
+    longint latency;
+    logic [15:0] old_value;
+    logic [15:0] new_value;
+    logic [15:0] value;
+    bit error;
+    int old_seen;
+    int new_seen;
+    set_field_height(16);
+    column = 0;
+
+    // Clear long before the field end
+    status_clear_point(channel, column++, 0, 6'(1 << channel), ready, latency);
+    if (!ready)
+      fail("STATUS bit cleared by a write long before its field end");
+    note($sformatf("last weight word %0d cycles after the header", latency));
+
+    // Bisect the clear of the same bit
+    low = int'(latency) - 96;
+    high = int'(latency) + 32;
+    status_clear_point(channel, column++, low, 6'(1 << channel), ready, latency);
+    if (!ready)
+      fail($sformatf("STATUS bit cleared by a write %0d cycles after the header", low));
+    status_clear_point(channel, column++, high, 6'(1 << channel), ready, latency);
+    if (ready)
+      fail($sformatf("STATUS bit still set after a write %0d cycles after the header", high));
+    while (high - low > 1) begin
+      int middle;
+      middle = (low + high) / 2;
+      status_clear_point(channel, column++, middle, 6'(1 << channel), ready, latency);
+      if (ready)
+        low = middle;
+      else
+        high = middle;
+    end
+    note($sformatf("a clear of the STATUS bit wins from %0d cycles after the header", high));
+
+    // Write the other bits around it
+    for (int lead = low - 1; lead <= high + 1; lead++)
+      status_clear_point(channel, column++, lead, 6'h3f & ~6'(1 << channel), ready, latency);
+
+    // Bisect WEIGHT reads over its update
+    low = int'(latency) - 256;
+    high = int'(latency) + 32;
+    old_seen = 0;
+    new_seen = 0;
+    for (int step = 0; step < 2 || high - low > 1; step++) begin
+      int lead;
+      lead = step == 0 ? low : step == 1 ? high : (low + high) / 2;
+      old_value = model.weight_register[channel][0];
+      field_end_access(channel, column++, lead, 1'b0, WEIGHT_ADDRESS + 8'(4 * channel), 16'h0, error, value,
+                       latency);
+      new_value = model.weight_register[channel][0];
+      if (error || (value !== old_value && value !== new_value))
+        fail($sformatf("WEIGHT%0d0 read %0d cycles after the header returned %h, expected %h or %h", channel, lead,
+                       value, old_value, new_value));
+      if (step < 2 && (value === new_value) != (step == 1))
+        fail($sformatf("WEIGHT%0d0 read %0d cycles after the header returned the %s value", channel, lead,
+                       step == 0 ? "new" : "old"));
+      if (value === new_value) begin
+        new_seen++;
+        high = lead;
+      end else begin
+        old_seen++;
+        low = lead;
+      end
+    end
+    note($sformatf("WEIGHT reads around a field end: %0d old, %0d new, new from %0d cycles after the header",
+                   old_seen, new_seen, high));
+    set_field_height(FIELD_HEIGHT_RESET);
   endtask
 
   // A whole field of one macroblock row: negative offset, both clamps, zero sum, right edge
@@ -1594,6 +1911,40 @@ module boomslang_tb;
       fail($sformatf("read of LAMBDA1 between frames returned error %0d data %h", error, value));
     ring_drain();
 
+    note("ring: frames back to back while a response is pending");
+    for (int pattern = 0; pattern < 2; pattern++) begin
+      response_done = 1'b0;
+      response_lost = 1'b0;
+      access_outstanding = 1'b1;
+      access_write = 1'b0;
+      access_address = LAMBDA_ADDRESS + 8'd2;
+      ring_plan.push_back({1'b1, 16'h0000 | 16'(access_address), 64'(0)});
+      ring_plan.push_back({1'b1, 16'h0000, 64'(0)});
+
+      // The second pattern has idle cycles first, so that the response goes in between and delays later frames.
+      for (int i = 0; i < 12; i++)
+        if (i == 0)
+          ring_pass({1'b1, 2'b00, 5'd0, FIELD_HEIGHT_ADDRESS}, 16'h0123, 1'b0);
+        else
+          ring_pass({1'(i), 2'(i % 3 == 2 ? 2'b10 : 2'b00), 5'(i + 1), 8'(32 + i)}, 16'(i * 7919),
+                    pattern == 1 && (i < 4 || i == 8));
+      ring_plan.push_back({1'b0, 16'h0, 64'(0)});
+      ring_finish(error, value, lost);
+      if (error || value !== 16'(lambda_now[2]))
+        fail($sformatf("read of LAMBDA2 under back-to-back frames returned error %0d data %h", error, value));
+      ring_drain();
+    end
+    ring_expect(1'b0, FIELD_HEIGHT_ADDRESS, 16'h0);
+
+    note("ring: forwarded command word cut off by an idle cycle");
+    ring_plan.push_back({1'b1, 16'h0433, 64'(0)});
+    ring_plan.push_back({1'b0, 16'h0, 64'(0)});
+    ring_pass({1'b1, 2'b00, 5'd2, 8'h34}, 16'h5678, 1'b1);
+    ring_plan.push_back({1'b1, 16'h4502, 64'(0)});
+    ring_plan.push_back({1'b0, 16'h0, 64'(0)});
+    ring_drain();
+    ring_expect(1'b0, LAMBDA_ADDRESS + 8'd2, 16'h0);
+
     note("ring: dropped beats, field ends and LAMBDA in mid-traffic");
     set_lambdas({4, 4, 4, 4});
     begin
@@ -1713,20 +2064,29 @@ module boomslang_tb;
     set_field_height(FIELD_HEIGHT_RESET);
 
     note("resets: core reset in each cycle of a ring access");
-    for (int offset = -72; offset <= 48; offset += 4) begin
+    for (int offset = -72; offset <= 60; offset += 4) begin
       bit read;
+      bit released;
+      bit answered_in_reset;
+      logic [7:0] address;
+      logic [15:0] previous;
       read = (offset / 4) % 2 != 0;
       written = 16'h200 + 16'(offset + 72);
+
+      // Read IDENT or a changed FIELD_HEIGHT
+      address = read && (offset / 8) % 2 == 0 ? IDENT_ADDRESS : FIELD_HEIGHT_ADDRESS;
+      if (read && address == FIELD_HEIGHT_ADDRESS)
+        set_field_height(16'h100 + 16'(offset + 72));
+      previous = read && address == FIELD_HEIGHT_ADDRESS ? 16'(model.field_height) : IDENT_VALUE;
+      released = 1'b0;
       count = commands_parsed;
       fork
         begin
-          if (offset < 0) begin
+          if (offset < 0)
             wait_core(-offset);
-            ring_start(!read, read ? IDENT_ADDRESS : FIELD_HEIGHT_ADDRESS, written, 0);
-          end else begin
-            ring_start(!read, read ? IDENT_ADDRESS : FIELD_HEIGHT_ADDRESS, written, 0);
-          end
+          ring_start(!read, address, written, 0);
           ring_finish(error, value, lost);
+          answered_in_reset = !released;
         end
         begin
           if (offset >= 0) begin
@@ -1736,12 +2096,17 @@ module boomslang_tb;
           end
           core_reset_begin(1'b0);
           core_reset_end(CORE_RESET_CYCLES);
+          released = 1'b1;
         end
       join
       if (lost)
         fail("ring access lost in a core reset");
-      if (read && !((error && value === 16'h0) || (!error && value === IDENT_VALUE)))
-        fail($sformatf("read of IDENT across a core reset returned error %0d data %h", error, value));
+
+      // A reset value without error must come from an access after the reset, so never before core_rst_n rose.
+      if (read && !((error && value === 16'h0) || (!error && value === previous)
+                    || (!error && !answered_in_reset && value === 16'(FIELD_HEIGHT_RESET))))
+        fail($sformatf("read of %h across a core reset returned error %0d data %h%s, expected %h", address, error, value,
+                       answered_in_reset ? " before the reset ended" : "", previous));
       if (!read && value !== written)
         fail($sformatf("write across a core reset returned data %h", value));
       wait_core(12);
