@@ -241,3 +241,6 @@ include flow/boomslang/rules.mk
 
 # Own checks of the targets that sign-off does not measure
 include scripts/checks.mk
+
+# Hand-off views and the whole sign-off
+include flow/handoff.mk
