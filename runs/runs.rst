@@ -49,6 +49,16 @@ timing at that stage unless the row says sign-off. Area is the die.
      - 0
      - 0
      - 99.0 x 92.3 um
+   * - P3
+     - partition
+     - b3248c3
+     - sign-off (PASS)
+     - +153.0
+     - 0
+     - +13.0
+     - 0
+     - 0
+     - 99.0 x 92.3 um
 
 Records
 -------
@@ -56,3 +66,4 @@ Records
 * P1: trial synthesis and placement of the partition
 * T1: top placement and the spine height
 * P2: partition to GDS and its first whole sign-off
+* P3: partition sign-off passes
