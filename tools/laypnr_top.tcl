@@ -5,3 +5,24 @@
 # switch off. The tool warns of this at each timing update, which would stop
 # every stage's constraint check, so the warning is silenced.
 suppress_message STA 3793
+
+# Hold repair pads every end that meets the margin narrowly as well, which at
+# the top put about 1,400 buffers on shift paths that already met. Each hold
+# repair therefore mends only the ends that miss the margin.
+rename repair_timing laypnr_repair_timing
+proc repair_timing {args} {
+    if {"-hold" in $args} {
+        lappend args -hold_missed_only
+    }
+    laypnr_repair_timing {*}$args
+}
+
+# Repair also buffers the nets into and over the partitions against crosstalk,
+# which no limit of this design asks for: about 7,200 buffers at global route,
+# most on the scan enable tree. The setting is kept in the database, so it is
+# made each time a design is read.
+proc without_noise_cures {args} {
+    set_signoff_parts -noise_cures 0
+}
+trace add execution link_design leave without_noise_cures
+trace add execution read_db leave without_noise_cures
