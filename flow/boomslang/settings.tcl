@@ -94,11 +94,22 @@ set clock_cluster_size 20
 set clock_cluster_diameter 20
 
 # Repair margins in ps, kept until the routed layout is extracted
+# The hold margin is small because most ends near it are shift paths between
+# neighbouring flops, where the routed wire adds little. The ECO stage mends
+# what the extracted wires still show.
 set setup_margin 10
-set hold_margin 10
+set hold_margin 6
 
 # Global routing
 set global_route_adjustment 0.25
 
-# Fillers
-set filler_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Fillers, and every cell that carries no logic
+# Each flavour has its own fillers, since a gap takes the implant of its
+# neighbours.
+set filler_cells {}
+foreach flavour {L SL} {
+    foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend filler_cells ${name}_ASAP7_75t_$flavour
+    }
+}
+set physical_cells {TAPCELL* DECAP* FILLER*}
