@@ -1,4 +1,20 @@
 name,figure,value
+boomslang,bench_candidates_per_cycle,8
+boomslang,bench_cycles_per_mb,1083.6
+boomslang,cell_area_um2,3677.46
+boomslang,core_area_um2,47377.8
+boomslang,cycles_per_macroblock_at_8,1083.6
+boomslang,die_area_um2,86751.3
+boomslang,excepted_endpoints,348
+boomslang,exceptions,14
+boomslang,hold_slack_ns,0.004772
+boomslang,max_delays_ns,0.909
+boomslang,period_ns,0.909
+boomslang,power_mw,367.921
+boomslang,setup_slack_ns,0.047407
+boomslang,synth_cells,15452
+boomslang,timed_endpoints,29882
+boomslang,wire_length_um,320333
 search_partition,bench_candidates_per_cycle,8
 search_partition,bench_cycles_per_mb,1083.6
 search_partition,cell_area_um2,2726.42
