@@ -19,10 +19,10 @@ Outline and pins
      - value
      - note
    * - top outline
-     - 408.726 x 212.220 um
+     - 408.780 x 212.220 um
      - long edge south, about 1.93:1
    * - partition outline
-     - 98.982 x 92.340 um
+     - 99.036 x 92.340 um
      - eight copies, in two rows of four
    * - routing layers used
      - M1 to M7
@@ -35,9 +35,9 @@ The three wide streams leave the south edge in this order from west to east:
 ``recon_*``, ``cur_*``, ``result_*``, each bus in ascending bit order. The pixel
 fabric abuts there. The ring, scan, clock and reset pins are on the west edge.
 
-The outline figures above come from the layout flow as it stands before RTL
-freeze. The outline is fixed at RTL freeze, and from then on only a documented
-change may move it.
+The outline is fixed at RTL freeze (commit ca586f0): 86,751 um\ :sup:`2` for
+the top and 9,145 um\ :sup:`2` for each partition. From then on only a
+documented change may move it.
 
 Clocks and constraints
 ----------------------
@@ -112,8 +112,13 @@ Power
 -----
 
 The static drop limit of 3% per rail is shared between the levels: 1.5% inside
-a partition and 1.5% at the top, so the chip's grid must keep its own drop to
-the block's M9 pins within the chip's budget beyond that. The SRAMs are taken
+a partition and 1.5% at the top. The top's grid runs M8 and M9 straps of 2 um
+for each rail every 10.8 um and is fed over its M9 pins. The drop figures of
+the top assume supply bumps in rows 53 um apart with VDD and VSS alternating
+every 21.6 um along each row, plus a VDD and VSS pair over the centre of each
+partition. The feed points are listed under ``[power]`` in
+``signoff/boomslang.toml``; if your bump map differs, the top's drop must be
+measured again with your feed points. The SRAMs are taken
 at 2.5 mW per ``fakeram_256x64`` and 1.5 mW per ``fakeram7_128x64``.
 
 Hand-off views

@@ -293,3 +293,11 @@ power only. The static drop limit of 3% per rail is shared as 1.5% inside a
 partition and 1.5% at the top, because the two drops add. The SRAMs are taken
 at 2.5 mW per ``fakeram_256x64`` and 1.5 mW per ``fakeram7_128x64``, which is
 13 mW of SRAM power per partition.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ca586f0. The outline is fixed with it: the top is
+408.780 x 212.220 um (86,751 um\ :sup:`2`) and each partition 99.036 x
+92.340 um (9,145 um\ :sup:`2`). A later RTL change needs a reason from a
+report, a review or a failing test, and is recorded in runs/.

@@ -59,6 +59,26 @@ timing at that stage unless the row says sign-off. Area is the die.
      - 0
      - 0
      - 99.0 x 92.3 um
+   * - T2
+     - top
+     - 6be4148
+     - sign-off (FAIL: ir)
+     - +106.1
+     - 0
+     - +1.75
+     - 1,501 tracks over reserve, none over capacity
+     - 0
+     - 408.8 x 212.2 um
+   * - T3
+     - top
+     - 4939b2e
+     - sign-off, ir open
+     - +47.4
+     - 0
+     - +4.8
+     - 
+     - 0
+     - 408.8 x 212.2 um
 
 Records
 -------
@@ -67,3 +87,5 @@ Records
 * T1: top placement and the spine height
 * P2: partition to GDS and its first whole sign-off
 * P3: partition sign-off passes
+* T2: top level to GDS and its first whole sign-off
+* T3: the top's grid for the partitions' current
