@@ -72,7 +72,7 @@ timing at that stage unless the row says sign-off. Area is the die.
    * - T3
      - top
      - 4939b2e
-     - sign-off, ir open
+     - sign-off (OPEN: ir)
      - +47.4
      - 0
      - +4.8

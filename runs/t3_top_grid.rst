@@ -34,3 +34,9 @@ the whole run read +47.4 ps at SS (T2: +106.1 ps) and hold +4.8 ps at FF.
 Every other check passed. Flat timing across both levels on the same build
 read +47.4 ps of setup at SS and +4.7 ps of hold at FF, and every scan chain
 shifted clean.
+
+The whole run that wrote the figures to ``runs/signoff.csv`` failed only
+``record``, because its pending row was still listed; with the row removed, a
+second whole run on the same build (commit 2a86c6b) ended::
+
+    SIGNOFF OPEN boomslang (not signed off): 29 passed; open: ir
