@@ -84,3 +84,9 @@ top_supply_layer = "M9"
 figure = "cycles_per_macroblock_at_8"
 value = "bench_cycles_per_mb * bench_candidates_per_cycle / 8"
 max = 1100
+
+# outline fixed at RTL freeze: 408.780 x 212.220 um, about 2:1, long edge south
+[[goal]]
+figure = "die_area_um2"
+min = 86751
+max = 86752

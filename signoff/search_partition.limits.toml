@@ -31,3 +31,9 @@ macro_mw = { fakeram_256x64 = 2.5, fakeram7_128x64 = 1.5 }
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# outline fixed at RTL freeze: 99.036 x 92.340 um at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 9144
+max = 9146
