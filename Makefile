@@ -43,8 +43,8 @@ export PLATFORM_DIR SLOW_LIBS TECH_LEF CELL_LEFS MACRO_LEFS
 
 RTL := $(sort $(wildcard rtl/*.sv))
 PARTITION_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/search_partition.json"))["files"]))')
-PARTITION := build/search_partition
-TOP := build/boomslang
+PARTITION ?= build/search_partition
+TOP ?= build/boomslang
 
 .PHONY: all platform synth-partition synth-top floorplan scan power global-place place \
 	cts global-route route eco final gds partition-views layout-partition signoff-partition timing-partition \

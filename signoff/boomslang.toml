@@ -1,6 +1,11 @@
 include = "signoff/boomslang.limits.toml"
 design = "design.json"
 
+# Build folders, which a trial run may point elsewhere
+[vars]
+partition = "build/search_partition"
+top = "build/boomslang"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/boomslang_func.sdc"]
@@ -10,9 +15,9 @@ name = "shift"
 sdc = ["constraints/boomslang_shift.sdc"]
 
 [files]
-synth = "build/boomslang/synth.v"
-def = "build/boomslang/final.def"
-gds = "build/boomslang/boomslang.gds"
+synth = "$top/synth.v"
+def = "$top/final.def"
+gds = "$top/boomslang.gds"
 
 [[macro]]
 name = "fakeram_256x64"
@@ -24,9 +29,9 @@ model = ["models/fakeram7_128x64.sv"]
 
 [[macro]]
 name = "search_partition"
-lef = "build/search_partition/views/search_partition.lef"
-gds = "build/search_partition/search_partition.gds"
-lib = { slow = "build/search_partition/views/search_partition_ss.lib", fast = "build/search_partition/views/search_partition_ff.lib", typical = "build/boomslang/partition_typical/search_partition_tt.lib" }
+lef = "$partition/views/search_partition.lef"
+gds = "$partition/search_partition.gds"
+lib = { slow = "$partition/views/search_partition_ss.lib", fast = "$partition/views/search_partition_ff.lib", typical = "$top/partition_typical/search_partition_tt.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, "u_partition_*/scan_in*" = 0 }

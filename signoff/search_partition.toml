@@ -1,6 +1,10 @@
 include = "signoff/search_partition.limits.toml"
 design = "designs/search_partition.json"
 
+# Build folder, which a trial run may point elsewhere
+[vars]
+partition = "build/search_partition"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/search_partition_func.sdc"]
@@ -10,9 +14,9 @@ name = "shift"
 sdc = ["constraints/search_partition_shift.sdc"]
 
 [files]
-synth = "build/search_partition/synth.v"
-def = "build/search_partition/final.def"
-gds = "build/search_partition/search_partition.gds"
+synth = "$partition/synth.v"
+def = "$partition/final.def"
+gds = "$partition/search_partition.gds"
 
 [[macro]]
 name = "fakeram_256x64"
