@@ -174,10 +174,10 @@ layout-partition: gds partition-views
 
 # Sign-off of the partition, whole or its timing alone between layouts
 signoff-partition: layout-partition
-	signoff run signoff/search_partition.toml --out build/signoff/search_partition
+	signoff run signoff/search_partition.toml -D partition=$(PARTITION) --out build/signoff/search_partition
 
 timing-partition: $(PARTITION)/final.odb
-	signoff run signoff/search_partition.toml --only slack,electrical,clocks --out build/signoff/sp_timing
+	signoff run signoff/search_partition.toml -D partition=$(PARTITION) --only slack,electrical,clocks --out build/signoff/sp_timing
 
 # Floorplan and scan targets: utilization at the floorplan, the rest placed
 CHECK = LEVEL=search_partition openroad -no_splash -exit -threads 1
@@ -222,10 +222,10 @@ eqcheck-partition: $(PARTITION)/equivalence.done
 place-partition-ci: global-place
 
 early-partition: $(PARTITION)/4_global_place.odb
-	signoff run signoff/search_partition.toml --early $(PARTITION)/4_global_place.def
+	signoff run signoff/search_partition.toml -D partition=$(PARTITION) --early $(PARTITION)/4_global_place.def
 
 early-top: $(TOP)/synth.v
-	signoff run signoff/boomslang.toml --early $(TOP)/synth.v
+	signoff run signoff/boomslang.toml -D partition=$(PARTITION) -D top=$(TOP) --early $(TOP)/synth.v
 
 ci:
 	scripts/ci.sh
@@ -244,3 +244,8 @@ include scripts/checks.mk
 
 # Hand-off views and the whole sign-off
 include flow/handoff.mk
+
+# Flat static IR drop, block figures and latencies on the routed netlists
+-include scripts/flat_ir.mk
+-include scripts/figures.mk
+-include scripts/latency.mk

@@ -107,10 +107,10 @@ picture-top: $(TOP)/boomslang.png
 # Sign-off of the top, whole or its timing alone between layouts
 # The top's levels check reads the partition's own whole run.
 signoff-top: layout-top
-	signoff run signoff/boomslang.toml --out build/signoff/boomslang
+	signoff run signoff/boomslang.toml -D partition=$(PARTITION) -D top=$(TOP) --out build/signoff/boomslang
 
 timing-top: $(TOP)/final.odb
-	signoff run signoff/boomslang.toml --only slack,electrical,clocks --out build/signoff/boomslang_timing
+	signoff run signoff/boomslang.toml -D partition=$(PARTITION) -D top=$(TOP) --only slack,electrical,clocks --out build/signoff/boomslang_timing
 
 # Remove what the top's layout made, and leave synthesis
 clean-top:
