@@ -29,6 +29,11 @@ foreach module $::env(SYNTH_BLACKBOXES) {
 }
 read_rtl -top $top -library_dir rtl {*}$blackboxes {*}$::env(SYNTH_SOURCES)
 
+# Keep every unit apart for a size breakdown, when asked
+if {[info exists ::env(SYNTH_KEEP_HIERARCHY)] && $::env(SYNTH_KEEP_HIERARCHY)} {
+    set_keep_hierarchy -all
+}
+
 # Read the functional constraints
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
