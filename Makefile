@@ -48,7 +48,7 @@ TOP ?= build/boomslang
 
 .PHONY: all platform synth-partition synth-top floorplan scan power global-place place \
 	cts global-route route eco final gds partition-views layout-partition signoff-partition timing-partition \
-	check-floorplan picture eqcheck-partition place-partition-ci early-partition early-top ci clean FORCE
+	check-floorplan picture eqcheck-partition size-breakdown placed-cells place-partition-ci early-partition early-top ci clean FORCE
 all: place synth-top
 
 # Platform
@@ -95,6 +95,30 @@ $(TOP)/synth.v: $(TOP)/synth.inputs
 	scripts/count_cells.py $@ $(foreach lef,$(CELL_LEFS),--lef $(lef)) --block search_partition | tee $(@D)/synth_cells.txt
 
 synth-top: $(TOP)/synth.v
+
+# Size by unit, from a synthesis with every unit kept apart
+# This build is for the size breakdown only; the layout takes the flat netlist.
+SIZE_DIR := build/size_breakdown
+
+size-breakdown: | $(PLATFORM_STAMP)
+	@echo "size: synthesizing search_partition with its units kept"
+	mkdir -p $(SIZE_DIR)/search_partition $(SIZE_DIR)/boomslang
+	SYNTH_TOP=search_partition SYNTH_OUT=$(SIZE_DIR)/search_partition SYNTH_THREADS=$(THREADS) SYNTH_LIBS="$(SLOW_LIBS)" \
+	SYNTH_SOURCES=rtl/search_partition.sv SYNTH_BLACKBOXES= SYNTH_RESETS=rst_n SYNTH_SDC=constraints/search_partition_func.sdc \
+	DONT_USE_CELLS="$(SYNTH_DONT_USE)" SYNTH_KEEP_HIERARCHY=1 \
+		$(call synthesize,$(SIZE_DIR)/search_partition) > $(SIZE_DIR)/search_partition/synth.log 2>&1
+	scripts/module_cells.py $(SIZE_DIR)/search_partition/synth.v --top search_partition | tee $(SIZE_DIR)/search_partition.txt
+	@echo "size: synthesizing boomslang with its units kept"
+	SYNTH_TOP=boomslang SYNTH_OUT=$(SIZE_DIR)/boomslang SYNTH_THREADS=$(THREADS) SYNTH_LIBS="$(SLOW_LIBS)" \
+	SYNTH_SOURCES="rtl/boomslang.sv rtl/search_partition.sv" SYNTH_BLACKBOXES=search_partition \
+	SYNTH_RESETS="core_rst_n ring_rst_n" SYNTH_SDC=constraints/boomslang_func.sdc \
+	DONT_USE_CELLS="$(SYNTH_DONT_USE)" SYNTH_KEEP_HIERARCHY=1 \
+		$(call synthesize,$(SIZE_DIR)/boomslang) > $(SIZE_DIR)/boomslang/synth.log 2>&1
+	scripts/module_cells.py $(SIZE_DIR)/boomslang/synth.v --top boomslang | tee $(SIZE_DIR)/boomslang.txt
+
+# Placed cells of both final layouts by class
+placed-cells: $(PARTITION)/final.odb $(TOP)/final.odb
+	scripts/placed_cells.py --partition $(PARTITION)/final.def --top $(TOP)/final.def | tee build/placed_cells.txt
 
 # Partition layout
 # Each stage reads the database of the one before and writes its own, with a
