@@ -47,7 +47,7 @@ PARTITION ?= build/search_partition
 TOP ?= build/boomslang
 
 .PHONY: all platform synth-partition synth-top floorplan scan power global-place place \
-	cts global-route route eco final gds partition-views layout-partition signoff-partition timing-partition \
+	cts global-route route eco final gds partition-views layout-partition signoff-partition signoff-partition-north timing-partition \
 	check-floorplan picture eqcheck-partition size-breakdown placed-cells place-partition-ci early-partition early-top ci clean FORCE
 all: place synth-top
 
@@ -199,6 +199,12 @@ layout-partition: gds partition-views
 # Sign-off of the partition, whole or its timing alone between layouts
 signoff-partition: layout-partition
 	signoff run signoff/search_partition.toml -D partition=$(PARTITION) --out build/signoff/search_partition
+
+# Drop of the partition fed where the top joins a north-row instance; the
+# whole run takes a south-row one
+signoff-partition-north: layout-partition
+	signoff run signoff/search_partition.toml -D partition=$(PARTITION) -D feed=u_partition_3 --only power,ir \
+		--out build/signoff/search_partition_north
 
 timing-partition: $(PARTITION)/final.odb
 	signoff run signoff/search_partition.toml -D partition=$(PARTITION) --only slack,electrical,clocks --out build/signoff/sp_timing

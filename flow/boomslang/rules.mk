@@ -3,7 +3,7 @@
 TOP_THREADS ?= 6
 TOP_CELL_LIBS := $(call cell_libs,LVT,SS) $(call cell_libs,SLVT,SS)
 
-.PHONY: floorplan-top place-top cts-top global-route-top route-top eco-top final-top gds-top layout-top \
+.PHONY: floorplan-top place-top cts-top global-route-top route-top eco-top final-top gds-top layout-top feed-points \
 	check-channels picture-top typical-view-top signoff-top timing-top clean-top
 
 # Partition views
@@ -103,6 +103,17 @@ $(TOP)/boomslang.png: $(TOP)/final.odb scripts/save_picture.tcl
 		openroad -no_splash -exit -threads 1 -log $(TOP)/picture.log scripts/save_picture.tcl
 
 picture-top: $(TOP)/boomslang.png
+
+# Compare the partition's committed feed points with the top's grid
+FEED_INSTANCES := u_partition_0 u_partition_3
+
+feed-points: $(TOP)/3_power.odb
+	@for instance in $(FEED_INSTANCES); do \
+		echo "feed: comparing signoff/search_partition.feed_$$instance.toml with $(TOP)/3_power.def"; \
+		scripts/partition_feed_points.py $(TOP)/3_power.def $(TOP_VIEWS_DIR)/search_partition.lef $$instance \
+			| diff -u signoff/search_partition.feed_$$instance.toml - \
+			|| { echo "feed: FAIL  $$instance is joined elsewhere; regenerate the file and rerun the partition's sign-off"; exit 1; }; \
+	done
 
 # Sign-off of the top, whole or its timing alone between layouts
 # The top's levels check reads the partition's own whole run.
