@@ -1,0 +1,95 @@
+# Block figures for the hand-off
+
+FIGURES_DIR := build/figures
+
+# Final file of a level
+# The sign-off run's copy is taken unless the level's own layout is newer.
+# $(1): level, $(2): file in the run, $(3): file in the level's folder
+figure_input = $(shell signed=build/signoff/$(1)/$(2); \
+	if [ -f $$signed ] && ! [ $(3) -nt $$signed ]; then echo $$signed; else echo $(3); fi)
+
+FIGURE_PARTITION_NETLIST ?= $(call figure_input,search_partition,layout/final.v,$(PARTITION)/final.v)
+FIGURE_PARTITION_SPEF ?= $(call figure_input,search_partition,parasitics/SS.spef,$(PARTITION)/final.spef)
+FIGURE_PARTITION_DEF ?= $(call figure_input,search_partition,layout/final.def,$(PARTITION)/final.def)
+FIGURE_TOP_NETLIST ?= $(call figure_input,boomslang,layout/final.v,$(TOP)/final.v)
+FIGURE_TOP_SPEF ?= $(call figure_input,boomslang,parasitics/SS.spef,$(TOP)/final.spef)
+FIGURE_TOP_DEF ?= $(call figure_input,boomslang,layout/final.def,$(TOP)/final.def)
+
+# Clock slew limit of each level, from the sign-off limits where they set one
+# Left empty, every pin is held to its Liberty max_transition.
+slew_limit = $(shell python3 -c 'import sys, tomllib; \
+	print(next((str(limit) for path in sys.argv[1:] for limit in [tomllib.load(open(path, "rb")).get("timing", {}).get("max_slew_ns")] if limit is not None), ""))' \
+	signoff/$(1).limits.toml signoff/$(1).toml 2>/dev/null || echo unreadable)
+CLOCK_SLEW_LIMIT_NS ?=
+
+.PHONY: figures figures-gating figures-clock figures-power figures-pins
+
+# Every figure, on to the end after a failure
+figures:
+	@mkdir -p $(FIGURES_DIR)
+	@rm -f $(FIGURES_DIR)/*.figures $(FIGURES_DIR)/figures.txt
+	@failed=; \
+	for step in gating clock power pins; do \
+		$(MAKE) --no-print-directory figures-$$step || failed="$$failed $$step"; \
+	done; \
+	cat $(FIGURES_DIR)/*.figures > $(FIGURES_DIR)/figures.txt 2>/dev/null || true; \
+	echo "figures: $$(grep -c '^figure: ' $(FIGURES_DIR)/figures.txt || true) figures in $(FIGURES_DIR)/figures.txt"; \
+	if [ -n "$$failed" ]; then \
+		echo "figures: FAILED in$$failed" | tee -a $(FIGURES_DIR)/figures.txt; \
+		exit 1; \
+	fi; \
+	echo "figures: passed"
+
+# Clock gating, scan share and chain lengths
+figures-gating:
+	@mkdir -p $(FIGURES_DIR)
+	scripts/gating_scan_figures.py --partition "$(FIGURE_PARTITION_NETLIST)" --top "$(FIGURE_TOP_NETLIST)" \
+		--out $(FIGURES_DIR)/gating.figures
+
+# Clock trees at the slow corner, each level and mode in a timer session of its own
+figures-clock:
+	@mkdir -p $(FIGURES_DIR)
+	@failed=0; \
+	for level in search_partition boomslang; do \
+		limit="$(CLOCK_SLEW_LIMIT_NS)"; \
+		if [ -z "$$limit" ]; then \
+			if [ $$level = search_partition ]; then limit="$(call slew_limit,search_partition)"; \
+			else limit="$(call slew_limit,boomslang)"; fi; \
+		fi; \
+		for mode in func shift; do \
+			run=$(FIGURES_DIR)/clock_$${level}_$$mode; \
+			echo "figures: clock tree of $$level in $$mode, log in $$run.log"; \
+			FIGURE_LEVEL=$$level FIGURE_MODE=$$mode FIGURE_SDC=constraints/$${level}_$$mode.sdc FIGURE_LIBS="$(SLOW_LIBS)" \
+			FIGURE_PARTITION_NETLIST="$(FIGURE_PARTITION_NETLIST)" FIGURE_PARTITION_SPEF="$(FIGURE_PARTITION_SPEF)" \
+			FIGURE_TOP_NETLIST="$(FIGURE_TOP_NETLIST)" FIGURE_TOP_SPEF="$(FIGURE_TOP_SPEF)" \
+			FIGURE_SLEW_LIMIT_NS="$$limit" FIGURE_REPORT=$$run \
+				timeout 1800 $(check_timer) -log $$run.log scripts/clock_figures.tcl > /dev/null 2>&1 || failed=1; \
+			grep '^clock: ' $$run.log | grep -v '^clock: u_partition_' || true; \
+			if ! grep -qx "clock: $$level $$mode passed" $$run.log; then failed=1; fi; \
+		done; \
+	done; \
+	exit $$failed
+
+# Power of the levels from the sign-off runs
+figures-power:
+	@mkdir -p $(FIGURES_DIR)
+	@for pair in search_partition:$(PARTITION) boomslang:$(TOP); do \
+		level=$${pair%%:*}; \
+		if [ $${pair#*:}/final.def -nt build/signoff/$$level/power/instances.tsv ]; then \
+			echo "figures: note  the power of $$level comes from a sign-off run older than its layout"; \
+		fi; \
+	done
+	scripts/power_figures.py --partition-power build/signoff/search_partition/power/instances.tsv \
+		--top-power build/signoff/boomslang/power/instances.tsv \
+		--partition-limits signoff/search_partition.limits.toml --top-limits signoff/boomslang.limits.toml \
+		--out $(FIGURES_DIR)/power.figures
+
+# Pin tables for the integration notes
+figures-pins:
+	@mkdir -p $(FIGURES_DIR)
+	@failed=0; \
+	scripts/pin_table.py "$(FIGURE_TOP_DEF)" --lef $(TECH_LEF) $(foreach lef,$(wildcard $(HANDOFF)/boomslang/boomslang.lef),--lef $(lef)) \
+		--south-order recon_ cur_ result_ --out $(FIGURES_DIR)/pins_boomslang.rst || failed=1; \
+	scripts/pin_table.py "$(FIGURE_PARTITION_DEF)" --lef $(TECH_LEF) $(foreach lef,$(wildcard $(PARTITION_VIEWS)/search_partition.lef),--lef $(lef)) \
+		--out $(FIGURES_DIR)/pins_search_partition.rst || failed=1; \
+	exit $$failed
