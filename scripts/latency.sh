@@ -11,6 +11,7 @@ folder=build/latency
 # Build the latency bench around the RTL
 echo "latency: building in $folder"
 mkdir -p $folder
+rm -f $folder/run.log
 verilator --binary --timing -j 4 --top-module latency_tb -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
   --Mdir $folder/obj -o latency \
   models/fakeram_256x64.sv models/fakeram7_128x64.sv models/ICGx1_ASAP7_75t_L.sv \

@@ -31,13 +31,22 @@ module latency_tb;
 
   boomslang dut (.*);
 
-  // Probes in partition 0
+  // Probes in the partition under test, partition 0 on the RTL
+  // A netlist keeps the register names but not the nets, so its probes are
+  // generated from it: the valid flops' outputs and the window macros' pins.
+  // The read counts as issued there when a bank is enabled without a write.
+  int partition = 0;
+
+`ifdef LATENCY_NETLIST
+  `include "latency_probes.svh"
+`else
   wire [3:0] window_enable = dut.u_partition_0.window_enable;
   wire [3:0] window_write = dut.u_partition_0.window_write;
   wire [3:0][63:0] window_write_data = dut.u_partition_0.window_write_data;
   wire read_valid = dut.u_partition_0.u_sequencer.read_valid;
   wire read_issue = dut.u_partition_0.read_issue;
   wire sum_valid = dut.u_partition_0.sum_valid;
+`endif
 
   localparam real PERIOD = 0.909;
 
@@ -120,6 +129,7 @@ module latency_tb;
     sad_limit = READ_TO_SAD_LIMIT;
     void'($value$plusargs("recon_limit=%d", recon_limit));
     void'($value$plusargs("sad_limit=%d", sad_limit));
+    void'($value$plusargs("partition=%d", partition));
     core_rst_n = 1'b0;
     ring_rst_n = 1'b0;
     recon_valid = 1'b0;
@@ -141,8 +151,14 @@ module latency_tb;
     while (recon_ready !== 1'b1)
       next_cycle();
 
-    // First beat of a row-start update for partition 0, with nothing else in flight
-    tag = encode_tag(0, 0, 0, 0, 2, 1'b0, 1'b0, 1'b0, 1'b1);
+`ifndef LATENCY_NETLIST
+    if (partition != 0)
+      finish(1'b0, "the RTL probes cover partition 0 alone");
+`endif
+    $display("partition %0d", partition);
+
+    // First beat of a row-start update for the partition, with nothing else in flight
+    tag = encode_tag(0, partition / 2, partition % 2, 0, 2, 1'b0, 1'b0, 1'b0, 1'b1);
     beat = {16{8'h5a}};
     send_recon(tag, beat, accepted);
     written = 0;
@@ -164,7 +180,7 @@ module latency_tb;
     // Rest of the update and one packet, then the first read of the search
     for (int i = 1; i < ROW_START_BEATS; i++) begin
       longint taken;
-      send_recon(encode_tag(0, 0, 0, i % BLOCK_BEATS, (2 + i / BLOCK_BEATS) % 4, i == ROW_START_BEATS - 1,
+      send_recon(encode_tag(0, partition / 2, partition % 2, i % BLOCK_BEATS, (2 + i / BLOCK_BEATS) % 4, i == ROW_START_BEATS - 1,
                             1'b0, 1'b0, 1'b0), {16{8'(i)}}, taken);
     end
     header = '0;
