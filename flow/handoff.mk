@@ -1,34 +1,139 @@
 # Hand-off views and the whole sign-off
 
 HANDOFF := build/handoff
-HANDOFF_TOP_SS_LIBS := $(TOP_CELL_LIBS) $(TOP_VIEWS_DIR)/search_partition_ss.lib
-HANDOFF_TOP_FF_LIBS := $(call cell_libs,LVT,FF) $(call cell_libs,SLVT,FF) $(TOP_VIEWS_DIR)/search_partition_ff.lib
-HANDOFF_TOP_ENV = LEVEL=boomslang VIEW_DIR=$(HANDOFF)/boomslang VIEW_INPUT=$(TOP)/final.odb \
-	VIEW_SPEF=$(TOP)/final.spef SDC_FILE=constraints/boomslang_func.sdc
+HANDOFF_WORK := build/handoff_work
+HANDOFF_PARTITION := $(HANDOFF)/search_partition
+HANDOFF_TOP := $(HANDOFF)/boomslang
 
-.PHONY: handoff handoff-partition handoff-top signoff
+# Whole sign-off runs whose layouts are handed off
+PARTITION_RUN ?= build/signoff/search_partition
+TOP_RUN ?= build/signoff/boomslang
 
-# Copy the partition's views as the top reads them
-handoff-partition: layout-partition
+# Outlines fixed at RTL freeze, width and height in um
+HANDOFF_TOP_SIZE := 408.780 212.220
+HANDOFF_PARTITION_SIZE := 99.036 92.340
+
+# Liberty of each corner: the cells, then the partition's model at the top
+HANDOFF_FAST_CELL_LIBS := $(call cell_libs,LVT,FF) $(call cell_libs,SLVT,FF)
+HANDOFF_TYPICAL_CELL_LIBS := $(call cell_libs,LVT,TT) $(call cell_libs,SLVT,TT)
+HANDOFF_TOP_SS_LIBS := $(TOP_CELL_LIBS) $(HANDOFF_PARTITION)/search_partition_ss.lib
+HANDOFF_TOP_FF_LIBS := $(HANDOFF_FAST_CELL_LIBS) $(HANDOFF_PARTITION)/search_partition_ff.lib
+HANDOFF_TOP_TT_LIBS := $(HANDOFF_TYPICAL_CELL_LIBS) $(HANDOFF_PARTITION)/search_partition_tt.lib
+HANDOFF_TOP_ENV = LEVEL=boomslang VIEW_DIR=$(HANDOFF_WORK)/boomslang VIEW_INPUT=$(TOP)/final.odb \
+	SDC_FILE=constraints/boomslang_func.sdc
+
+.PHONY: handoff handoff-sources handoff-partition handoff-top handoff-timing handoff-power handoff-flat \
+	handoff-manifest handoff-check signoff
+
+# Hand off only what the sign-off runs judged
+# The layout targets are no prerequisites here: a layout that they rebuilt
+# would not be the one signed off.
+handoff-sources:
+	@echo "handoff: checking the sources against $(PARTITION_RUN) and $(TOP_RUN)"
+	scripts/handoff_files.py sources $(PARTITION_RUN) $(PARTITION)/final.def $(PARTITION)/search_partition.gds \
+		$(foreach file,layout/final.v layout/final.def parasitics/SS.spef parasitics/FF.spef parasitics/TT.spef \
+			ir/VDD.log ir/VSS.log ir/VDD.voltage.csv ir/VSS.voltage.csv power/power.log,--copy $(PARTITION_RUN)/$(file))
+	scripts/handoff_files.py sources $(TOP_RUN) $(TOP)/final.def $(TOP)/boomslang.gds \
+		$(TOP_VIEWS_DIR)/search_partition.lef $(TOP_VIEWS_DIR)/search_partition_ss.lib \
+		$(TOP_VIEWS_DIR)/search_partition_ff.lib $(TYPICAL_VIEW_DIR)/search_partition_tt.lib \
+		$(foreach file,layout/final.v layout/final.def parasitics/SS.spef parasitics/FF.spef parasitics/TT.spef \
+			ir/VDD.log ir/VSS.log ir/VDD.voltage.csv ir/VSS.voltage.csv power/power.log,--copy $(TOP_RUN)/$(file))
+	rm -rf $(HANDOFF) $(HANDOFF_WORK)
+	mkdir -p $(HANDOFF_PARTITION) $(HANDOFF_TOP) $(HANDOFF_WORK)/boomslang
+
+# Copy the partition's views as the top was built and signed off with them
+# The netlist and the parasitics are the sign-off run's own, from one
+# extraction that serves every corner.
+handoff-partition: handoff-sources
 	@echo "handoff: search_partition"
-	mkdir -p $(HANDOFF)/search_partition
-	cp $(PARTITION)/search_partition.gds $(PARTITION_VIEWS)/search_partition.lef \
-		$(PARTITION_VIEWS)/search_partition_ss.lib $(PARTITION_VIEWS)/search_partition_ff.lib \
-		$(PARTITION)/final.v $(PARTITION)/final.spef constraints/search_partition_func.sdc \
-		constraints/search_partition_shift.sdc $(HANDOFF)/search_partition/
+	cp $(PARTITION)/search_partition.gds $(TOP_VIEWS_DIR)/search_partition.lef \
+		$(TOP_VIEWS_DIR)/search_partition_ss.lib $(TOP_VIEWS_DIR)/search_partition_ff.lib \
+		$(TYPICAL_VIEW_DIR)/search_partition_tt.lib constraints/search_partition_func.sdc \
+		constraints/search_partition_shift.sdc $(HANDOFF_PARTITION)/
+	cp $(PARTITION_RUN)/layout/final.v $(HANDOFF_PARTITION)/search_partition.v
+	cp $(PARTITION_RUN)/parasitics/SS.spef $(HANDOFF_PARTITION)/search_partition_ss.spef
+	cp $(PARTITION_RUN)/parasitics/FF.spef $(HANDOFF_PARTITION)/search_partition_ff.spef
+	cp $(PARTITION_RUN)/parasitics/TT.spef $(HANDOFF_PARTITION)/search_partition_tt.spef
 
 # Write the top's abstract and a timing model for each corner, one corner a session
-handoff-top: layout-top
+handoff-top: handoff-partition
 	@echo "handoff: boomslang"
-	mkdir -p $(HANDOFF)/boomslang
-	$(HANDOFF_TOP_ENV) VIEW_CORNER=ss VIEW_LIBS="$(HANDOFF_TOP_SS_LIBS)" VIEW_LEF=$(HANDOFF)/boomslang/boomslang.lef \
-		$(call layout,flow/views.tcl,$(HANDOFF)/boomslang/ss.log)
-	$(HANDOFF_TOP_ENV) VIEW_CORNER=ff VIEW_LIBS="$(HANDOFF_TOP_FF_LIBS)" \
-		$(call layout,flow/views.tcl,$(HANDOFF)/boomslang/ff.log)
-	cp $(TOP)/boomslang.gds $(TOP)/final.v $(TOP)/final.spef constraints/boomslang_func.sdc \
-		constraints/boomslang_shift.sdc $(HANDOFF)/boomslang/
+	$(HANDOFF_TOP_ENV) VIEW_CORNER=ss VIEW_LIBS="$(HANDOFF_TOP_SS_LIBS)" VIEW_SPEF=$(TOP_RUN)/parasitics/SS.spef \
+		VIEW_LEF=$(HANDOFF_WORK)/boomslang/boomslang.lef $(call layout,flow/views.tcl,$(HANDOFF_WORK)/boomslang/ss.log)
+	$(HANDOFF_TOP_ENV) VIEW_CORNER=ff VIEW_LIBS="$(HANDOFF_TOP_FF_LIBS)" VIEW_SPEF=$(TOP_RUN)/parasitics/FF.spef \
+		$(call layout,flow/views.tcl,$(HANDOFF_WORK)/boomslang/ff.log)
+	$(HANDOFF_TOP_ENV) VIEW_CORNER=tt VIEW_LIBS="$(HANDOFF_TOP_TT_LIBS)" VIEW_SPEF=$(TOP_RUN)/parasitics/TT.spef \
+		$(call layout,flow/views.tcl,$(HANDOFF_WORK)/boomslang/tt.log)
+	cp $(HANDOFF_WORK)/boomslang/boomslang.lef $(HANDOFF_WORK)/boomslang/boomslang_ss.lib \
+		$(HANDOFF_WORK)/boomslang/boomslang_ff.lib $(HANDOFF_WORK)/boomslang/boomslang_tt.lib $(HANDOFF_TOP)/
+	cp $(TOP)/boomslang.gds constraints/boomslang_func.sdc constraints/boomslang_shift.sdc $(HANDOFF_TOP)/
+	cp $(TOP_RUN)/layout/final.v $(HANDOFF_TOP)/boomslang.v
+	cp $(TOP_RUN)/parasitics/SS.spef $(HANDOFF_TOP)/boomslang_ss.spef
+	cp $(TOP_RUN)/parasitics/FF.spef $(HANDOFF_TOP)/boomslang_ff.spef
+	cp $(TOP_RUN)/parasitics/TT.spef $(HANDOFF_TOP)/boomslang_tt.spef
 
-handoff: handoff-partition handoff-top
+# Time each level on its handed-off netlist and parasitics
+# Setup is reported at the slow corner, hold at the slow and the fast one.
+# $(1): level, $(2): mode, $(3): corner, $(4): Liberty files
+define handoff_timing
+.PHONY: handoff-timing-$(1)-$(2)-$(3)
+handoff-timing: handoff-timing-$(1)-$(2)-$(3)
+handoff-timing-$(1)-$(2)-$(3): handoff-top
+	@echo "handoff: timing $(1) in $(2) at $(3)"
+	mkdir -p $(HANDOFF)/$(1)/timing
+	LEVEL=$(1) TIMING_MODE=$(2) TIMING_CORNER=$(3) TIMING_DIR=$(HANDOFF)/$(1)/timing TIMING_LIBS="$(4)" \
+	TIMING_NETLIST=$(HANDOFF)/$(1)/$(1).v TIMING_SPEF=$(HANDOFF)/$(1)/$(1)_$(3).spef TIMING_SDC=constraints/$(1)_$(2).sdc \
+		timeout 1800 $(check_timer) -log $(HANDOFF_WORK)/timing_$(1)_$(2)_$(3).log scripts/handoff_timing.tcl > /dev/null \
+		|| { grep '^handoff-timing: ' $(HANDOFF_WORK)/timing_$(1)_$(2)_$(3).log; exit 1; }
+	cat $(HANDOFF)/$(1)/timing/$(2)_$(3).summary
+endef
+$(foreach mode,func shift,$(eval $(call handoff_timing,search_partition,$(mode),ss,$(SLOW_LIBS))))
+$(foreach mode,func shift,$(eval $(call handoff_timing,search_partition,$(mode),ff,$(FAST_LIBS))))
+$(foreach mode,func shift,$(eval $(call handoff_timing,boomslang,$(mode),ss,$(HANDOFF_TOP_SS_LIBS))))
+$(foreach mode,func shift,$(eval $(call handoff_timing,boomslang,$(mode),ff,$(HANDOFF_TOP_FF_LIBS))))
+
+# Copy the workload's power and each rail's drop, with a map of the drop
+# $(1): level, $(2): sign-off run, $(3): map pixels per um
+define handoff_power
+	mkdir -p $(HANDOFF)/$(1)/power $(HANDOFF)/$(1)/ir
+	cp $(2)/power/power.log $(2)/power/instances.tsv $(HANDOFF)/$(1)/power/
+	scripts/handoff_files.py power $(2) $(HANDOFF)/$(1)/power/power_summary.txt
+	cp $(2)/ir/VDD.log $(2)/ir/VSS.log $(HANDOFF)/$(1)/ir/
+	for rail in VDD VSS; do \
+		scripts/drop_map.py $(2)/ir/$$rail.voltage.csv $(HANDOFF)/$(1)/ir/$${rail}_drop.png \
+			--log $(2)/ir/$$rail.log --def $(2)/layout/final.def --pixels-per-um $(3); \
+	done
+endef
+
+handoff-power: handoff-sources
+	@echo "handoff: power and drop"
+	$(call handoff_power,search_partition,$(PARTITION_RUN),6)
+	$(call handoff_power,boomslang,$(TOP_RUN),2)
+
+# Copy the flat timing across both levels, once it has read these parasitics
+FLAT_REPORTS := build/checks/flat_extracted
+
+handoff-flat: handoff-sources
+	@echo "handoff: flat timing from $(FLAT_REPORTS)"
+	for spef in $(PARTITION_RUN)/parasitics/SS.spef $(TOP_RUN)/parasitics/SS.spef; do \
+		test $(FLAT_REPORTS)/summary.txt -nt $$spef || { echo "handoff: FAIL  $(FLAT_REPORTS) is older than $$spef; run make flat-timing"; exit 1; }; \
+	done
+	mkdir -p $(HANDOFF)/flat_timing
+	cp $(FLAT_REPORTS)/*.rpt $(FLAT_REPORTS)/*.summary $(FLAT_REPORTS)/summary.txt $(HANDOFF)/flat_timing/
+	cat $(HANDOFF)/flat_timing/summary.txt
+
+# List every file with its size and checksum
+handoff-manifest: handoff-timing handoff-power handoff-flat
+	scripts/handoff_files.py manifest $(HANDOFF)
+
+handoff: handoff-manifest
+
+# Load the views as the integration will, and compare the manifest
+# Asked together with handoff, the check waits for it; alone it checks what stands.
+handoff-check: $(filter handoff,$(MAKECMDGOALS))
+	SLOW_CELL_LIBS="$(TOP_CELL_LIBS)" FAST_CELL_LIBS="$(HANDOFF_FAST_CELL_LIBS)" \
+	TYPICAL_CELL_LIBS="$(HANDOFF_TYPICAL_CELL_LIBS)" TOP_SIZE="$(HANDOFF_TOP_SIZE)" \
+	PARTITION_SIZE="$(HANDOFF_PARTITION_SIZE)" scripts/check_handoff.sh $(HANDOFF)
 
 # Rebuild every level to GDS, sign each off, then run the project's own checks
 signoff: layout-partition
