@@ -27,7 +27,18 @@ CHECK_SYNTH_NETLIST ?= $(TOP)/synth.v
 latency:
 	scripts/latency.sh 5 9
 
-checks: scan-shift-partition scan-shift-top x-after-reset flat-timing check-targets
+# Every own check of the final layouts, on to the end after a failure
+OWN_CHECKS := scan-shift-partition scan-shift-top x-after-reset flat-timing flat-ir check-targets \
+	latency-netlist figures feed-points placed-cells
+
+checks:
+	@failed=; \
+	for check in $(OWN_CHECKS); do \
+		echo "checks: $$check"; \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks: FAILED:$$failed"; exit 1; fi; \
+	echo "checks: all $(words $(OWN_CHECKS)) passed"
 
 # Scan shift through every chain of each level
 scan-shift-partition:
