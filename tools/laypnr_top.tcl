@@ -6,16 +6,7 @@
 # every stage's constraint check, so the warning is silenced.
 suppress_message STA 3793
 
-# Hold repair pads every end that meets the margin narrowly as well, which at
-# the top put about 1,400 buffers on shift paths that already met. Each hold
-# repair therefore mends only the ends that miss the margin.
-rename repair_timing laypnr_repair_timing
-proc repair_timing {args} {
-    if {"-hold" in $args} {
-        lappend args -hold_missed_only
-    }
-    laypnr_repair_timing {*}$args
-}
+source tools/laypnr_hold_repair.tcl
 
 # Repair also buffers the nets into and over the partitions against crosstalk,
 # which no limit of this design asks for: about 7,200 buffers at global route,

@@ -28,10 +28,16 @@ layout = $(LAYPNR) -threads $(THREADS) -no_splash -exit -log $(2) $(1)
 EQUIVALENCE_JOB := tools/eqcheck_search_partition.yaml
 equivalence = cp $(EQUIVALENCE_JOB) $(1)/job.yaml && cd $(1) && $(EQCHECK) --config job.yaml
 
+# Settings of the place-and-route tool itself, read by each level's settings
+# Each hook sources the shared files, which count among a stage's inputs.
+PARTITION_LAYOUT_HOOK := tools/laypnr_partition.tcl
+TOP_LAYOUT_HOOK := tools/laypnr_top.tcl
+LAYOUT_HOOK_FILES := $(PARTITION_LAYOUT_HOOK) $(TOP_LAYOUT_HOOK) tools/laypnr_hold_repair.tcl
+
 # Top level layout and partition views, one session each
 # The top's layout settings read the tool's own settings from LAYOUT_HOOK.
 # $(1): stage script, $(2): log file
-top_layout = LAYOUT_HOOK=tools/laypnr_top.tcl $(LAYPNR) -threads $(TOP_THREADS) -no_splash -exit -log $(2) $(1)
+top_layout = LAYOUT_HOOK=$(TOP_LAYOUT_HOOK) $(LAYPNR) -threads $(TOP_THREADS) -no_splash -exit -log $(2) $(1)
 
 # Project checks
 # Their scripts take these command lines from the environment. The simulator

@@ -1,0 +1,3 @@
+# Place-and-route settings of the search partition
+
+source tools/laypnr_hold_repair.tcl
