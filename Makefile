@@ -48,7 +48,7 @@ TOP ?= build/boomslang
 
 .PHONY: all platform synth-partition synth-top floorplan scan power global-place place \
 	cts global-route route eco final gds partition-views layout-partition signoff-partition signoff-partition-north timing-partition \
-	check-floorplan picture eqcheck-partition size-breakdown placed-cells place-partition-ci early-partition early-top ci clean FORCE
+	check-floorplan picture equivalence-partition size-breakdown placed-cells place-partition-ci early-partition early-top ci clean FORCE
 all: place synth-top
 
 # Platform
@@ -126,8 +126,9 @@ placed-cells: $(PARTITION)/final.odb $(TOP)/final.odb
 # inputs changes.
 
 LAYOUT_ENV = LEVEL=search_partition RESULTS_DIR=$(PARTITION) SDC_FILE=constraints/search_partition_func.sdc \
-	DONT_USE_CELLS="$(LAYOUT_DONT_USE)" FAST_LIBS="$(FAST_LIBS)"
-FLOW_COMMON := flow/load.tcl flow/search_partition/settings.tcl constraints/search_partition_func.sdc
+	DONT_USE_CELLS="$(LAYOUT_DONT_USE)" FAST_LIBS="$(FAST_LIBS)" LAYOUT_HOOK=$(PARTITION_LAYOUT_HOOK)
+FLOW_COMMON := flow/load.tcl flow/search_partition/settings.tcl flow/scan_chains.tcl $(LAYOUT_HOOK_FILES) \
+	constraints/search_partition_func.sdc
 
 # $(1): stage, $(2): script, $(3): input file
 define layout_stage
@@ -239,12 +240,12 @@ $(PARTITION)/equivalence.done: $(PARTITION)/equivalence.inputs
 	cp -R $(PARTITION)/synth_stages $(EQUIVALENCE_DIR)/inputs/
 	$(call equivalence_reference,search_partition,$(EQUIVALENCE_DIR)/inputs/reference.v,$(SLOW_LIBS),scan_out)
 	scripts/remove_port.py $(PARTITION)/4_global_place.v scan_out > $(EQUIVALENCE_DIR)/inputs/netlist.v
-	@echo "eqcheck-partition: proving the netlist after global placement"
+	@echo "equivalence-partition: proving the netlist after global placement"
 	start=$$(date +%s); ( $(call equivalence,$(EQUIVALENCE_DIR)) ) 2>&1 | tee $(PARTITION)/equivalence.log; \
-		echo "eqcheck-partition: passed in $$(( $$(date +%s) - start )) s" | tee -a $(PARTITION)/equivalence.log
+		echo "equivalence-partition: passed in $$(( $$(date +%s) - start )) s" | tee -a $(PARTITION)/equivalence.log
 	cp $< $@
 
-eqcheck-partition: $(PARTITION)/equivalence.done
+equivalence-partition: $(PARTITION)/equivalence.done
 
 # Continuous integration
 # The partition runs through global placement, then the proof, the floorplan

@@ -1,6 +1,7 @@
 # Clock tree and repair after it
 
 source flow/load.tcl
+source flow/scan_chains.tcl
 estimate_parasitics -placement
 
 # Estimate clock wires on the layer that carries the tree
@@ -48,6 +49,14 @@ set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
 report_clock_skew -digits 1
+
+# Reorder the scan chains along the clock tree
+# The chains were stitched by place before the tree existed, so about half of
+# the shift paths ran between flops behind different clock gates. The derates
+# on the clock branches that the two flops do not share then cost them about
+# 13 ps of hold slack at the fast corner, and most of them got a hold buffer.
+order_chains_along_tree first_stage
+estimate_parasitics -placement
 
 # Repair setup at the slow corner, then hold at both
 repair_design

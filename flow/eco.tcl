@@ -13,14 +13,18 @@ set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
 
 # Repair what is left and route the nets that changed
-# The fillers come out first to leave room for new and larger cells.
-if {$setup_worst < 0 || $hold_worst < 0 || $limits > 0} {
+# The fillers come out first to leave room for new and larger cells. A level
+# whose sign-off times hold below this extraction keeps a hold margin here.
+if {![info exists eco_hold_margin]} {
+    set eco_hold_margin 0
+}
+if {$setup_worst < 0 || $hold_worst < $eco_hold_margin || $limits > 0} {
     puts [format "eco: repairing setup %.1f ps, hold %.1f ps, %d limit violations" $setup_worst $hold_worst $limits]
     remove_fillers
     global_route -start_incremental
     repair_design
     repair_timing -setup -setup_margin 0
-    repair_timing -hold -hold_margin 0
+    repair_timing -hold -hold_margin $eco_hold_margin
     detailed_placement
     global_route -end_incremental
     set bottom_layer [lindex [split $signal_layers -] 0]

@@ -1,6 +1,7 @@
 # Global placement and scan stitching
 
 source flow/load.tcl
+source flow/scan_chains.tcl
 
 # Place, driven by timing
 global_placement -timing_driven -density $place_density
@@ -38,71 +39,14 @@ proc serpentine {members} {
     return $order
 }
 
-# Find or make the net of a port
-proc port_net {name} {
-    set term [$::block findBTerm $name]
-    if {$term eq "NULL"} {
-        stage_fail "no port $name"
-    }
-    set net [$term getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create $::block $name]
-        $term connect $net
-    }
-    return $net
-}
-
-# Remove logic that no longer drives anything, such as the tie behind a scan output
-proc remove_dead_logic {net} {
-    if {[llength [$net getBTerms]] > 0} {
-        return
-    }
-    set drivers {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            return
-        }
-        lappend drivers [$iterm getInst]
-    }
-    odb::dbNet_destroy $net
-    foreach inst $drivers {
-        set inputs [lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] ? [$iterm getNet] : "NULL"} }]
-        odb::dbInst_destroy $inst
-        foreach input $inputs {
-            if {$input ne "NULL"} {
-                remove_dead_logic $input
-            }
-        }
-    }
-}
-
 # Stitch each chain from its scan input to its scan output
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set members [lrange $flops [expr {$chain * $chain_length}] [expr {($chain + 1) * $chain_length - 1}]]
-    set order [serpentine $members]
 
-    # Keep a synchronizer's first stage off the end of the chain
-    set last [expr {[llength $order] - 1}]
-    while {$last > 0 && [regexp -- $synchronizer_first_stage [string map {\\ {}} [[lindex $order $last] getName]]]} {
-        incr last -1
-    }
-    set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
-
-    set previous [port_net "scan_in\[$chain\]"]
-    foreach inst $order {
-        [$inst findITerm SI] connect $previous
-        set previous [[$inst findITerm QN] getNet]
-        if {$previous eq "NULL"} {
-            set previous [odb::dbNet_create $block "scan_chain_${chain}_[llength [$block getNets]]"]
-            [$inst findITerm QN] connect $previous
-        }
-    }
-    set output_term [$block findBTerm "scan_out\[$chain\]"]
-    set old_net [$output_term getNet]
-    $output_term connect $previous
-    if {$old_net ne "NULL"} {
-        remove_dead_logic $old_net
-    }
+    # Keep a synchronizer's first stage off the end, and stitch
+    set order [keep_off_end [serpentine $members] first_stage]
+    set net [chain_flops [scan_input_net "scan_in\[$chain\]"] $order]
+    drive_scan_output "scan_out\[$chain\]" $net
     puts "scan: chain $chain holds [llength $order] flops"
 }
 

@@ -31,7 +31,7 @@ for level in search_partition boomslang; do
 done
 
 step flow-partition make place-partition-ci
-step eqcheck-partition make eqcheck-partition
+step equivalence-partition make equivalence-partition
 step floorplan-check make check-floorplan
 step early-partition make early-partition
 step early-top make early-top

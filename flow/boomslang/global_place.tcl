@@ -1,6 +1,7 @@
 # Top level global placement, scan stitching and port buffers
 
 source flow/load.tcl
+source flow/scan_chains.tcl
 
 # Find the rows of the south band, the lowest rows of the core
 set row_bottoms [lsort -integer -unique [lmap row [$block getRows] { lindex [$row getOrigin] 1 }]]
@@ -16,17 +17,6 @@ set band_region [odb::dbRegion_create $block port_band]
 $band_region setRegionType EXCLUSIVE
 odb::dbBox_create $band_region [$core xMin] $band_bottom [$core xMax] $band_top
 set band_group [odb::dbGroup_create $band_region port_band]
-proc port_buffer {term} {
-    set net [$term getNet]
-    if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
-        return "NULL"
-    }
-    set inst [[lindex [$net getITerms] 0] getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} {
-        return "NULL"
-    }
-    return $inst
-}
 set band_buffers 0
 foreach term [$block getBTerms] {
     if {[regexp {^(recon|cur|result)_} [$term getName]]} {
@@ -128,76 +118,6 @@ proc loop_order {members} {
     return [list [lmap flop $outbound { lindex $flop 0 }] [lmap flop $inbound { lindex $flop 0 }]]
 }
 
-# Find the net behind a scan input port, past its buffer
-proc scan_input_net {name} {
-    set term [$::block findBTerm $name]
-    if {$term eq "NULL"} {
-        stage_fail "no port $name"
-    }
-    set buffer [port_buffer $term]
-    if {$buffer ne "NULL"} {
-        return [[$buffer findITerm Y] getNet]
-    }
-    set net [$term getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create $::block $name]
-        $term connect $net
-    }
-    return $net
-}
-
-# Remove logic that no longer drives anything, such as the tie behind a scan output
-proc remove_dead_logic {net} {
-    if {[llength [$net getBTerms]] > 0} {
-        return
-    }
-    set drivers {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            return
-        }
-        lappend drivers [$iterm getInst]
-    }
-    odb::dbNet_destroy $net
-    foreach inst $drivers {
-        set inputs [lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] ? [$iterm getNet] : "NULL"} }]
-        odb::dbInst_destroy $inst
-        foreach input $inputs {
-            if {$input ne "NULL"} {
-                remove_dead_logic $input
-            }
-        }
-    }
-}
-
-# Chain flops from a net onwards and return the net of the last output
-proc chain_flops {net flops} {
-    foreach inst $flops {
-        [$inst findITerm SI] connect $net
-        set next [[$inst findITerm QN] getNet]
-        if {$next eq "NULL"} {
-            set next [odb::dbNet_create $::block "scan_net_[llength [$::block getNets]]"]
-            [$inst findITerm QN] connect $next
-        }
-        set net $next
-    }
-    return $net
-}
-
-# Keep flops that fail a test off the end of a list
-proc keep_off_end {flops test} {
-    set last [expr {[llength $flops] - 1}]
-    while {$last > 0 && [{*}$test [lindex $flops $last]]} {
-        incr last -1
-    }
-    return [concat [lreplace $flops $last $last] [list [lindex $flops $last]]]
-}
-
-# Tell a synchronizer's first stage
-proc first_stage {inst} {
-    return [regexp -- $::synchronizer_first_stage [string map {\\ {}} [$inst getName]]]
-}
-
 # Tell a flop that already drives a partition, directly or through buffers
 # Its output must not also feed a partition's scan input, since the model
 # cannot know that two of its pins switch as one.
@@ -219,25 +139,6 @@ proc reaches_partition {net} {
 }
 proc drives_partition {inst} {
     return [reaches_partition [[$inst findITerm QN] getNet]]
-}
-
-# Drive a scan output port from a net, past its buffer, and sweep what drove it before
-proc drive_scan_output {name net} {
-    set term [$::block findBTerm $name]
-    if {$term eq "NULL"} {
-        stage_fail "no port $name"
-    }
-    set buffer [port_buffer $term]
-    if {$buffer ne "NULL"} {
-        set load [$buffer findITerm A]
-    } else {
-        set load $term
-    }
-    set old_net [$load getNet]
-    $load connect $net
-    if {$old_net ne "NULL" && $old_net ne $net} {
-        remove_dead_logic $old_net
-    }
 }
 
 # Stitch the core chains, each through one chain of its partition

@@ -1,5 +1,10 @@
 # Search partition layout settings
 
+# Settings of the place-and-route tool itself
+if {[info exists ::env(LAYOUT_HOOK)]} {
+    source $::env(LAYOUT_HOOK)
+}
+
 # Floorplan
 # Standard-cell area of the synthesized netlist over the core area outside the
 # macros and their halos.
@@ -84,8 +89,13 @@ set sram_clock_buffer BUFx6f_ASAP7_75t_L
 set sram_buffer_offset 2.5
 
 # Repair margins in ps, kept until the routed layout is extracted
+# The extracted hold slack at FF came out at most 6.2 ps below the estimate
+# after global route at ends within 25 ps of a miss, and sign-off's at most
+# 4.7 ps below the flow's own extraction at any end. The ECO stage repairs hold
+# on that extraction, so it keeps the second margin.
 set setup_margin 10
-set hold_margin 15
+set hold_margin 6
+set eco_hold_margin 5
 
 # Global routing
 set global_route_adjustment 0.25
