@@ -79,6 +79,66 @@ timing at that stage unless the row says sign-off. Area is the die.
      - 
      - 0
      - 408.8 x 212.2 um
+   * - P4
+     - partition
+     - 49e9fef
+     - sign-off, timing and routing checks (trial build)
+     - +152.0
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 99.0 x 92.3 um
+   * - P5
+     - partition
+     - 6dbdc0f
+     - power and IR from the top's feed points (P3 layout)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 99.0 x 92.3 um
+   * - P6
+     - partition
+     - 49e9fef
+     - sign-off (PASS, recorded)
+     - +152.0
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 99.0 x 92.3 um
+   * - T4
+     - top
+     - 482a8a6
+     - flat IR check on the T3 layout
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 408.8 x 212.2 um
+   * - T5
+     - top
+     - 49e9fef
+     - sign-off (OPEN: ir, a fault of the command; recorded)
+     - +72.9
+     - 0
+     - +4.3
+     - 1,907 tracks over reserve, none over capacity
+     - 0
+     - 408.8 x 212.2 um
+   * - F1
+     - both
+     - 6dbdc0f
+     - ``make signoff`` from a fresh clone (P3 partition flow)
+     - +47.4
+     - 0
+     - +4.8
+     - 
+     - 0
+     - 
 
 Records
 -------
@@ -89,3 +149,9 @@ Records
 * P3: partition sign-off passes
 * T2: top level to GDS and its first whole sign-off
 * T3: the top's grid for the partitions' current
+* P4: partition hold repair fixed at its cause
+* P5: the partition's drop, fed as the top feeds it
+* T4: static drop across both levels
+* T5: both levels rebuilt on the new partition, with the own checks
+* L1: both latencies on the routed netlists
+* H1: hand-off views and their load check

@@ -1,31 +1,31 @@
 name,figure,value
 boomslang,bench_candidates_per_cycle,8
 boomslang,bench_cycles_per_mb,1083.6
-boomslang,cell_area_um2,3677.46
+boomslang,cell_area_um2,3670.33
 boomslang,core_area_um2,47377.8
 boomslang,cycles_per_macroblock_at_8,1083.6
 boomslang,die_area_um2,86751.3
 boomslang,excepted_endpoints,348
 boomslang,exceptions,14
-boomslang,hold_slack_ns,0.004772
+boomslang,hold_slack_ns,0.004318
 boomslang,max_delays_ns,0.909
 boomslang,period_ns,0.909
-boomslang,power_mw,367.921
-boomslang,setup_slack_ns,0.047407
+boomslang,power_mw,362.791
+boomslang,setup_slack_ns,0.072949
 boomslang,synth_cells,15452
 boomslang,timed_endpoints,29882
-boomslang,wire_length_um,320333
+boomslang,wire_length_um,317651
 search_partition,bench_candidates_per_cycle,8
 search_partition,bench_cycles_per_mb,1083.6
-search_partition,cell_area_um2,2726.42
+search_partition,cell_area_um2,2540
 search_partition,core_area_um2,4986.59
 search_partition,die_area_um2,9144.98
 search_partition,excepted_endpoints,0
 search_partition,exceptions,2
-search_partition,hold_slack_ns,0.013039
+search_partition,hold_slack_ns,0.006297
 search_partition,period_ns,0.909
-search_partition,power_mw,45.4767
-search_partition,setup_slack_ns,0.152996
+search_partition,power_mw,44.8692
+search_partition,setup_slack_ns,0.151978
 search_partition,synth_cells,12249
 search_partition,timed_endpoints,16068
-search_partition,wire_length_um,112105
+search_partition,wire_length_um,112112
