@@ -219,9 +219,9 @@ check-floorplan: $(PARTITION)/1_floorplan.odb $(PARTITION)/5_place.odb
 	CHECK_STAGE=placed CHECK_DEF=$(PARTITION)/5_place.def \
 		$(CHECK) -log $(PARTITION)/check_placed.log scripts/check_floorplan.tcl
 
-# Layout picture
-$(PARTITION)/search_partition.png: $(PARTITION)/5_place.odb scripts/save_picture.tcl
-	PICTURE_DEF=$(PARTITION)/5_place.def PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+# Picture of the routed layout
+$(PARTITION)/search_partition.png: $(PARTITION)/final.odb scripts/save_picture.tcl
+	PICTURE_DEF=$(PARTITION)/final.def PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 		openroad -no_splash -exit -threads 1 -log $(PARTITION)/picture.log scripts/save_picture.tcl
 
 picture: $(PARTITION)/search_partition.png

@@ -294,6 +294,68 @@ partition and 1.5% at the top, because the two drops add. The SRAMs are taken
 at 2.5 mW per ``fakeram_256x64`` and 1.5 mW per ``fakeram7_128x64``, which is
 13 mW of SRAM power per partition.
 
+Size
+----
+
+The plan estimated about 24,000 cells per partition, 14,000 at the top and
+about 206,000 placed cells in all, with 48 SRAMs. The design comes out at
+about two thirds of that count with ``CANDIDATES`` at 8, the only value that
+meets the throughput. Nothing was added to reach the estimate and no function
+was cut to stay below it. The figures below come from ``make size-breakdown``
+(a synthesis with every unit kept apart, which costs about 8% more cells than
+the flat one) and ``make placed-cells`` on the final layouts.
+
+.. list-table:: Cells by stage
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - stage
+     - partition
+     - top
+     - block, eight partitions and the top
+   * - estimate of the plan
+     - 24,000
+     - 14,000
+     - about 206,000 placed
+   * - first synthesis, flat
+     - 12,250
+     - 15,371
+     - 113,371
+   * - synthesis with the units kept
+     - 13,293
+     - 16,296
+     - 122,640
+   * - placed standard cells, without taps, decaps and fillers
+     - 14,218
+     - 19,486
+     - 133,230
+   * - placed cells with taps, decaps and fillers
+     - 29,025
+     - 56,433
+     - 288,633
+   * - SRAMs
+     - 6
+     - 0
+     - 48
+
+In the partition the difference lanes take 6,522 of the 13,293 cells with the
+units kept (49%): the pixel copies towards the lanes and 128 absolute differences of
+8 bits. The accumulator with the adder trees (partial sums, row SADs and the
+accumulated SAD of each candidate) takes 3,038 (23%), the pixel alignment 1,676
+(13%), the local best 700, the write path 634, the packet table 599 and the
+search sequencer 110. Of the cells 3,770 are registers. Layout then adds
+1,126 hold buffers, 275 clock tree cells and 573 repair and port buffers, so
+the placed partition has 14,218 standard cells.
+
+At the top the weighted-prediction estimator takes 4,777 of 16,296 cells
+(29%): the luma sums of both banks, their adders and the shared divider. The
+recon steering takes 1,815, the result merge 1,578, the packet broadcast
+1,517, the eight local-best queues 1,775, the result queue 989, the packet
+queue 788, the register file 763, the two skid buffers 1,407 and the ring node
+323. Of the cells 6,325 are
+registers. Layout adds 1,505 hold buffers, 550 clock tree cells, 1,873 repair
+and port buffers and 137 tie cells.
+
 RTL freeze
 ----------
 

@@ -100,6 +100,15 @@ Other checks
      - in simulation, the cycles from a beat accepted at the pin to the
        window write (and the first read that returns it), and from a read
        address to the accumulated SAD; fails above 5 and 9
+   * - ``make latency-netlist``
+     - the same bench on the RTL and on the routed top with the routed
+       partition in each of the eight instances, probed at registers and
+       window macro pins by name; fails above 5 and 9
+   * - ``make scan-shift-partition``, ``make scan-shift-top``
+     - a pattern shifted through every chain of the routed netlists
+   * - ``make x-after-reset``
+     - no control output unknown after reset, in a four-state simulation of
+       the RTL and the synthesized top
    * - ``make check-floorplan``
      - the placed partition against its floorplan and scan targets
    * - ``make check-channels``

@@ -23,7 +23,7 @@ HANDOFF_TOP_ENV = LEVEL=boomslang VIEW_DIR=$(HANDOFF_WORK)/boomslang VIEW_INPUT=
 	SDC_FILE=constraints/boomslang_func.sdc
 
 .PHONY: handoff handoff-sources handoff-partition handoff-top handoff-timing handoff-power handoff-flat \
-	handoff-manifest handoff-check signoff
+	handoff-manifest handoff-check signoff release
 
 # Hand off only what the sign-off runs judged
 # The layout targets are no prerequisites here: a layout that they rebuilt
@@ -136,8 +136,22 @@ handoff-check: $(filter handoff,$(MAKECMDGOALS))
 	PARTITION_SIZE="$(HANDOFF_PARTITION_SIZE)" scripts/check_handoff.sh $(HANDOFF)
 
 # Rebuild every level to GDS, sign each off, then run the project's own checks
+# The partition's drop is judged fed as the south row is in its whole run and
+# as the north row is in a run of power and IR alone.
 signoff: layout-partition
 	$(MAKE) signoff-partition
+	$(MAKE) signoff-partition-north
 	$(MAKE) layout-top
+	$(MAKE) feed-points
 	$(MAKE) signoff-top
 	$(MAKE) checks
+
+# Release runs of both levels, after make signoff; nothing may be open in them
+release:
+	@failed=; \
+	signoff run signoff/search_partition.toml -D partition=$(PARTITION) --release \
+		--out build/signoff/search_partition_release || failed="$$failed search_partition"; \
+	signoff run signoff/boomslang.toml -D partition=$(PARTITION) -D top=$(TOP) --release \
+		--out build/signoff/boomslang_release || failed="$$failed boomslang"; \
+	if [ -n "$$failed" ]; then echo "release: not released:$$failed"; exit 1; fi; \
+	echo "release: both levels released"

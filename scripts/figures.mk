@@ -22,7 +22,7 @@ slew_limit = $(shell python3 -c 'import sys, tomllib; \
 	signoff/$(1).limits.toml signoff/$(1).toml 2>/dev/null || echo unreadable)
 CLOCK_SLEW_LIMIT_NS ?=
 
-.PHONY: figures figures-gating figures-clock figures-power figures-pins
+.PHONY: figures figures-gating figures-clock figures-power figures-pins doc-pins
 
 # Every figure, on to the end after a failure
 figures:
@@ -92,4 +92,13 @@ figures-pins:
 		--south-order recon_ cur_ result_ --out $(FIGURES_DIR)/pins_boomslang.rst || failed=1; \
 	scripts/pin_table.py "$(FIGURE_PARTITION_DEF)" --lef $(TECH_LEF) $(foreach lef,$(wildcard $(PARTITION_VIEWS)/search_partition.lef),--lef $(lef)) \
 		--out $(FIGURES_DIR)/pins_search_partition.rst || failed=1; \
+	for level in boomslang search_partition; do \
+		cmp -s $(FIGURES_DIR)/pins_$$level.rst doc/pins_$$level.rst \
+			|| { echo "figures: FAIL  doc/pins_$$level.rst differs from the final layout; run make doc-pins"; failed=1; }; \
+	done; \
 	exit $$failed
+
+# Copy the pin tables into the integration notes
+doc-pins:
+	$(MAKE) --no-print-directory figures-pins || true
+	cp $(FIGURES_DIR)/pins_boomslang.rst $(FIGURES_DIR)/pins_search_partition.rst doc/

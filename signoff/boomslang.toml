@@ -75,9 +75,8 @@ reason = "asynchronous reset pins, each into the reset synchronizer of its own d
 
 # Supply bumps over the top, each fed on its M9 strap under a 16 um pad
 # Bumps stand in rows 53 um apart, alternating VDD and VSS every 21.6 um along
-# each row, so each rail has a bump every 43.2 um over the partitions, which
-# draw almost all of the power. Each partition also has a VDD and VSS pair over
-# its centre, where sign-off takes its whole current to enter the top grid.
+# each row, so each rail has a bump every 43.2 um. The partitions draw almost
+# all of the power, so each also has a VDD and VSS pair over its centre.
 # Each bump is three points along its strap.
 [power]
 sources.VDD = [
