@@ -121,6 +121,11 @@ handoff-flat: handoff-sources
 	mkdir -p $(HANDOFF)/flat_timing
 	cp $(FLAT_REPORTS)/*.rpt $(FLAT_REPORTS)/*.summary $(FLAT_REPORTS)/summary.txt $(HANDOFF)/flat_timing/
 	cat $(HANDOFF)/flat_timing/summary.txt
+	@echo "handoff: flat drop from $(FLAT_IR_DIR)"
+	test $(FLAT_IR_DIR)/flat_ir.rpt -nt $(TOP_RUN)/power/instances.tsv \
+		|| { echo "handoff: FAIL  $(FLAT_IR_DIR)/flat_ir.rpt is older than the top's power report; run make flat-ir"; exit 1; }
+	mkdir -p $(HANDOFF)/flat_ir
+	cp $(FLAT_IR_DIR)/flat_ir.rpt $(HANDOFF)/flat_ir/
 
 # List every file with its size and checksum
 handoff-manifest: handoff-timing handoff-power handoff-flat

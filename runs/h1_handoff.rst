@@ -10,11 +10,14 @@ inputs recorded by that level's sign-off run, and stops if one has changed
 since. The layout targets are therefore no prerequisites of the hand-off, so
 that it never rebuilds a layout that nobody has signed off.
 
-The partition's run passed. The top's recorded run ended FAIL on ``record``
-alone, and a second run on the same layout ended OPEN with only the static
-IR drop open (3.10% on VDD, 3.29% on VSS, against the top's 1.5% share), so
-the top is handed off from its best routed database without being signed
-off.
+The figures below are from the run in the fresh clone of F2 (commit
+b946e88), right after its ``make signoff``: ``make handoff handoff-check``
+ended with exit 0 in 99 s. There the partition's run passed, and the top's
+ended OPEN with only the sign-off command's static drop open (a fault of the
+command, see T4), so the top is handed off from its best routed database
+without being signed off. A first version of the hand-off ran on the P3 and
+T3 layouts. The copy of the flat IR report was added after F2 and checked in
+the working checkout (70 files, check passed).
 
 What was built
 --------------
@@ -44,8 +47,8 @@ What was built
      - the sign-off run's extraction
      - the same
    * - SDC
-     - functional and shift mode
-     - functional and shift mode
+     - functional and shift mode, as sourced and as the timer wrote them
+     - the same
    * - timing reports
      - setup at SS, hold at SS and FF, both modes, 20 worst ends each
      - the same, with the partitions as their models
@@ -54,13 +57,13 @@ What was built
      - the same
    * - flat timing
      - 
-     - the flat report of both levels, copied
+     - the flat timing and flat IR reports of both levels, copied
 
 Each level's three SPEF files are one file: the sign-off run extracts once,
 with OpenROAD's ``extract_parasitics`` and the platform's
 ``rcx_patterns.rules`` (the one set of RC rules that ASAP7 has), and uses it
 at every corner. The corners differ by their Liberty alone. In all, the
-hand-off holds 65 files (292.7 MB), each listed in ``MANIFEST.txt`` with its
+hand-off holds 69 files (285.0 MB), each listed in ``MANIFEST.txt`` with its
 size and SHA-256 checksum.
 
 The timing sessions read the handed-off netlist, SPEF and SDC and agree with
@@ -76,30 +79,33 @@ sign-off:
      - hold at FF
      - sign-off
    * - partition, ``func``
-     - +152.1 ps
-     - +31.6 ps
-     - +13.0 ps
-     - +153, +31.6, +13.0
+     - +151.4 ps
+     - +24.0 ps
+     - +5.9 ps
+     - +152.0, +24.7, +6.3
    * - partition, ``shift``
-     - +5,777.3 ps
-     - +31.6 ps
-     - +13.0 ps
+     - +5,747.2 ps
+     - +24.0 ps
+     - +5.9 ps
      - 
    * - top, ``func``
-     - +47.4 ps
-     - +15.1 ps
-     - +4.7 ps
-     - +47.4, +15.1, +4.8
+     - +72.3 ps
+     - +17.2 ps
+     - +4.2 ps
+     - +72.9, +17.3, +4.3
    * - top, ``shift``
-     - +289.2 ps
-     - +15.1 ps
-     - +4.7 ps
+     - +302.9 ps
+     - +17.2 ps
+     - +4.2 ps
      - 
 
-The workload draws 45.5 mW in a partition and 367.9 mW at the top, of which
-363.8 mW is the partitions'. The drop maps take their worst point from the
-analysis' own voltage file and agree with its report to three digits: 4.46 mV
-and 3.61 mV in the partition, 21.7 mV and 23.1 mV at the top.
+The timer of these sessions reads up to 0.7 ps below sign-off's.
+
+The workload draws 44.9 mW in a partition and 362.8 mW at the top, of which
+359.0 mW is the partitions'. The drop maps take their worst point from the
+analysis' own voltage file and agree with its report. The top's maps show the
+sign-off command's model, in which each partition's current enters on its
+centre line; the flat IR report beside them holds the project's own figures.
 
 What the check loaded
 ---------------------
@@ -114,19 +120,19 @@ the parasitics or the constraints::
     check-handoff: search_partition abstract 99.036 x 92.340 um, 307 signal pins as in 3 models
     check-handoff: boomslang linked with 8 instances of search_partition
     check-handoff: boomslang abstract 408.780 x 212.220 um, 416 signal pins as in 3 models
-    check-handoff: linked boomslang, 19646 instances, 8 of search_partition
-    check-handoff: boomslang func ss setup worst 47.4 ps, total negative 0.0 ps
-    check-handoff: boomslang func ss hold worst 15.1 ps, total negative 0.0 ps
-    check-handoff: boomslang func ff setup worst 235.0 ps, total negative 0.0 ps
-    check-handoff: boomslang func ff hold worst 4.8 ps, total negative 0.0 ps
-    check-handoff: boomslang func tt setup worst 187.1 ps, total negative 0.0 ps
-    check-handoff: boomslang func tt hold worst 7.3 ps, total negative 0.0 ps
+    check-handoff: linked boomslang, 19494 instances, 8 of search_partition
+    check-handoff: boomslang func ss setup worst 72.9 ps, total negative 0.0 ps
+    check-handoff: boomslang func ss hold worst 17.4 ps, total negative 0.0 ps
+    check-handoff: boomslang func ff setup worst 258.4 ps, total negative 0.0 ps
+    check-handoff: boomslang func ff hold worst 4.3 ps, total negative 0.0 ps
+    check-handoff: boomslang func tt setup worst 206.8 ps, total negative 0.0 ps
+    check-handoff: boomslang func tt hold worst 8.7 ps, total negative 0.0 ps
 
 KLayout opens both GDS files and finds the top cell, the partition cell and
 the die on the DIEAREA layer with nothing outside it (408.780 x 212.220 um
 and 99.036 x 92.340 um), eight placed partitions, and no cell of the
-withdrawn ``fakeram_256x128``. The manifest matched all 65 files. The check
-took 76 s, and ``make handoff handoff-check`` 102 s in all.
+withdrawn ``fakeram_256x128``. The manifest matched all 69 files. The check
+took 79 s.
 
 It was seen to fail on four bad copies of the hand-off, each through
 ``make handoff-check HANDOFF=...``:
@@ -156,8 +162,9 @@ What was not checked
 * The partition's models were written from the flow's own extraction, which
   the top's sign-off read, while the handed-off SPEF is the sign-off run's.
   The two were not compared.
-* The SDC files source the sign-off command's port-budget helper
-  (``/opt/signoff/sdc.tcl``), so they read only where that is installed.
+* The source SDC files read the sign-off command's port-budget helper
+  (``/opt/signoff/sdc.tcl``), so they read only where that is installed; the
+  ``*_written.sdc`` copies stand alone but were not read back by the check.
 * The top's timing models cover the functional mode only, and the model
   writer leaves out the ``set_max_delay`` path exceptions that name ``-to``,
   so the model may be tighter than the layout.

@@ -6,8 +6,9 @@ routed top (``build/boomslang/final.v``) with the routed partition
 (``build/search_partition/final.v``) in all eight ``u_partition_*``. The
 netlist run takes the cell models read from Liberty, the project's SRAM and
 clock gate models, and holds ``scan_en`` at 0. It runs once for each partition,
-with the beat tagged for that partition's reference and half, on the checkout
-at 19dcb75.
+with the beat tagged for that partition's reference and half: first on the P3
+and T3 netlists at commit 19dcb75, and again on the final netlists in T5 and
+F2, with the same figures and edges.
 
 The bench watches internal signals on the RTL. In the netlists they are taken
 from what synthesis and layout keep: the flops ``u_sequencer.read_valid`` and

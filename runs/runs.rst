@@ -139,6 +139,16 @@ timing at that stage unless the row says sign-off. Area is the die.
      - 
      - 0
      - 
+   * - F2
+     - both
+     - b946e88
+     - ``make signoff`` from a fresh clone (PASS, OPEN: ir)
+     - +72.9
+     - 0
+     - +4.3
+     - 
+     - 0
+     - 408.8 x 212.2 um
 
 Records
 -------
@@ -155,3 +165,4 @@ Records
 * T5: both levels rebuilt on the new partition, with the own checks
 * L1: both latencies on the routed netlists
 * H1: hand-off views and their load check
+* F1, F2: make signoff from a fresh clone
