@@ -4,29 +4,9 @@ set corner $::env(CHECK_CORNER)
 set log_dir $::env(CHECK_LOG_DIR)
 puts "check-handoff: timer at $corner"
 
-proc check_fail {message} {
-    puts "check-handoff: FAIL  $message"
-    exit 1
-}
-
-# Fail on any warning or error in a step's messages
-proc read_quietly {step script} {
-    global log_dir corner
-    set log $log_dir/${corner}_$step.messages
-    log_begin $log
-    set failed [catch {uplevel 1 $script} message]
-    log_end
-    if {$failed} {
-        check_fail "$step at $corner: $message"
-    }
-    set source [open $log]
-    set problems [lsearch -all -inline -regexp [split [read $source] "\n"] {(?i)warning|error}]
-    close $source
-    if {[llength $problems] > 0} {
-        check_fail "$step at $corner gave [llength $problems] messages:\n[join [lrange $problems 0 9] \n]"
-    }
-    puts "check-handoff: $step at $corner clean"
-}
+source scripts/check_handoff_common.tcl
+set check_stem $corner
+set check_where " at $corner"
 
 # Check the inputs first, since a missing one must fail
 set inputs [concat $::env(CHECK_LIBS) $::env(CHECK_PARTITION_LIB) $::env(CHECK_NETLIST) $::env(CHECK_SPEF) $::env(CHECK_SDC)]

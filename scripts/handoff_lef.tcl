@@ -6,29 +6,9 @@ set expected_size $::env(CHECK_MACRO_SIZE)
 set netlist [expr {[info exists ::env(CHECK_NETLIST)] ? $::env(CHECK_NETLIST) : ""}]
 puts "check-handoff: abstract of $macro"
 
-proc check_fail {message} {
-    puts "check-handoff: FAIL  $message"
-    exit 1
-}
-
-# Fail on any warning or error in a step's messages
-proc read_quietly {step script} {
-    global log_dir macro
-    set log $log_dir/${macro}_$step.messages
-    log_begin $log
-    set failed [catch {uplevel 1 $script} message]
-    log_end
-    if {$failed} {
-        check_fail "$step: $message"
-    }
-    set source [open $log]
-    set problems [lsearch -all -inline -regexp [split [read $source] "\n"] {(?i)warning|error}]
-    close $source
-    if {[llength $problems] > 0} {
-        check_fail "$step gave [llength $problems] messages:\n[join [lrange $problems 0 9] \n]"
-    }
-    puts "check-handoff: $step clean"
-}
+source scripts/check_handoff_common.tcl
+set check_stem $macro
+set check_where ""
 
 foreach input [concat $::env(CHECK_MACRO_LEF) $::env(CHECK_MACRO_LIBS) $netlist] {
     if {![file isfile $input] || [file size $input] == 0} {
