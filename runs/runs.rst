@@ -149,6 +149,16 @@ timing at that stage unless the row says sign-off. Area is the die.
      - 
      - 0
      - 408.8 x 212.2 um
+   * - R1
+     - both
+     - b946e88
+     - release runs (partition PASS, top FAIL: ir)
+     - +72.9
+     - 0
+     - +4.3
+     - 
+     - 0
+     - 408.8 x 212.2 um
 
 Records
 -------
@@ -166,3 +176,4 @@ Records
 * L1: both latencies on the routed netlists
 * H1: hand-off views and their load check
 * F1, F2: make signoff from a fresh clone
+* R1: release runs of both levels
