@@ -47,7 +47,7 @@ PARTITION ?= build/search_partition
 TOP ?= build/boomslang
 
 .PHONY: all platform synth-partition synth-top floorplan scan power global-place place \
-	cts global-route route eco final gds partition-views layout-partition signoff-partition signoff-partition-north timing-partition \
+	cts global-route route eco final gds partition-views layout-partition signoff-partition timing-partition \
 	check-floorplan picture equivalence-partition size-breakdown placed-cells place-partition-ci early-partition early-top ci clean FORCE
 all: place synth-top
 
@@ -127,7 +127,7 @@ placed-cells: $(PARTITION)/final.odb $(TOP)/final.odb
 
 LAYOUT_ENV = LEVEL=search_partition RESULTS_DIR=$(PARTITION) SDC_FILE=constraints/search_partition_func.sdc \
 	DONT_USE_CELLS="$(LAYOUT_DONT_USE)" FAST_LIBS="$(FAST_LIBS)" LAYOUT_HOOK=$(PARTITION_LAYOUT_HOOK)
-FLOW_COMMON := flow/load.tcl flow/search_partition/settings.tcl flow/scan_chains.tcl $(LAYOUT_HOOK_FILES) \
+FLOW_COMMON := flow/load.tcl flow/search_partition/settings.tcl flow/scan_chains.tcl flow/supply_pins.tcl $(LAYOUT_HOOK_FILES) \
 	constraints/search_partition_func.sdc
 
 # $(1): stage, $(2): script, $(3): input file
@@ -200,12 +200,6 @@ layout-partition: gds partition-views
 # Sign-off of the partition, whole or its timing alone between layouts
 signoff-partition: layout-partition
 	signoff run signoff/search_partition.toml -D partition=$(PARTITION) --out build/signoff/search_partition
-
-# Drop of the partition fed where the top joins a north-row instance; the
-# whole run takes a south-row one
-signoff-partition-north: layout-partition
-	signoff run signoff/search_partition.toml -D partition=$(PARTITION) -D feed=u_partition_3 --only power,ir \
-		--out build/signoff/search_partition_north
 
 timing-partition: $(PARTITION)/final.odb
 	signoff run signoff/search_partition.toml -D partition=$(PARTITION) --only slack,electrical,clocks --out build/signoff/sp_timing

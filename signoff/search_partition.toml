@@ -1,12 +1,9 @@
-include = ["signoff/search_partition.limits.toml", "signoff/search_partition.feed_$feed.toml"]
+include = "signoff/search_partition.limits.toml"
 design = "designs/search_partition.json"
 
 # Build folder, which a trial run may point elsewhere
 [vars]
 partition = "build/search_partition"
-# Feed points of the grid where the top joins one instance: u_partition_0 in
-# the south row (FS) or u_partition_3 in the north row (N)
-feed = "u_partition_0"
 
 [[mode]]
 name = "func"

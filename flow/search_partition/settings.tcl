@@ -63,6 +63,17 @@ set rail_width 0.018
 set core_strap_m5 {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
 set core_strap_m6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
 
+# Supply pins where the top's M7 straps land on the M6 straps
+# The top's straps repeat every 11.376 um, a ninth of its column pitch, so
+# that one pattern across the die lands at the same offset on every partition
+# in both rows. VSS comes first and VDD 1.024 um east of it, and each pin is
+# the footprint of the top's V6 array, in um from the partition's origin.
+set supply_pin_offset 3.216
+set supply_pin_step 1.024
+set supply_pin_pitch 11.376
+set supply_pin_width 0.544
+set supply_pins_per_strap 9
+
 # Scan
 # A chain may not end on the first stage of a synchronizer (the stage1 flops
 # of the two-flop synchronizer wrapper).
