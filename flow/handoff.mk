@@ -137,17 +137,14 @@ handoff: handoff-manifest
 # Asked together with handoff, the check waits for it; alone it checks what stands.
 handoff-check: $(filter handoff,$(MAKECMDGOALS))
 	SLOW_CELL_LIBS="$(TOP_CELL_LIBS)" FAST_CELL_LIBS="$(HANDOFF_FAST_CELL_LIBS)" \
-	TYPICAL_CELL_LIBS="$(HANDOFF_TYPICAL_CELL_LIBS)" TOP_SIZE="$(HANDOFF_TOP_SIZE)" \
-	PARTITION_SIZE="$(HANDOFF_PARTITION_SIZE)" scripts/check_handoff.sh $(HANDOFF)
+	TYPICAL_CELL_LIBS="$(HANDOFF_TYPICAL_CELL_LIBS)" PARTITION_LIBS="$(SLOW_LIBS)" TOP_SIZE="$(HANDOFF_TOP_SIZE)" \
+	PARTITION_SIZE="$(HANDOFF_PARTITION_SIZE)" FEED_MAP=$(FEED_MAP) scripts/check_handoff.sh $(HANDOFF)
 
 # Rebuild every level to GDS, sign each off, then run the project's own checks
-# The partition's drop is judged fed as the south row is in its whole run and
-# as the north row is in a run of power and IR alone.
 signoff: layout-partition
 	$(MAKE) signoff-partition
-	$(MAKE) signoff-partition-north
+	$(MAKE) check-feed-map
 	$(MAKE) layout-top
-	$(MAKE) feed-points
 	$(MAKE) signoff-top
 	$(MAKE) checks
 

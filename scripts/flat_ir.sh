@@ -11,7 +11,7 @@ partition_def=${3:?usage: flat_ir.sh OUT_DIR TOP_DEF PARTITION_DEF}
 : "${PLATFORM_DIR:?PLATFORM_DIR is not set}" "${TECH_LEF:?TECH_LEF is not set}"
 : "${CELL_LEFS:?CELL_LEFS is not set}" "${MACRO_LEFS:?MACRO_LEFS is not set}"
 : "${FLAT_IR_TOP_POWER:?}" "${FLAT_IR_PARTITION_POWER:?}" "${FLAT_IR_PARTITION_LEF:?}"
-: "${FLAT_IR_UNITS_LIB:?}" "${FLAT_IR_THREADS:?}" "${FLAT_IR_TIMEOUT:?}"
+: "${FLAT_IR_UNITS_LIB:?}" "${FLAT_IR_THREADS:?}" "${FLAT_IR_TIMEOUT:?}" "${FLAT_IR_SRAM_MW:?}"
 export FLAT_IR_DIR=$out FLAT_IR_SUPPLY=${FLAT_IR_SUPPLY:?} FLAT_IR_CELL_LIMIT=${FLAT_IR_CELL_LIMIT:?}
 export FLAT_IR_PIN_LIMIT=${FLAT_IR_PIN_LIMIT:?} FLAT_IR_UNITS_LIB
 
@@ -39,7 +39,8 @@ for lef in $TECH_LEF $CELL_LEFS $MACRO_LEFS "$FLAT_IR_PARTITION_LEF"; do
 done
 python3 scripts/flat_ir_merge.py --top-def "$top_def" --partition-def "$partition_def" \
     --top-power "$FLAT_IR_TOP_POWER" --partition-power "$FLAT_IR_PARTITION_POWER" "${lef_arguments[@]}" \
-    --sources signoff/boomslang.toml --macro-power signoff/search_partition.limits.toml --out "$out" \
+    --sources signoff/boomslang.feed.toml --macro-power signoff/search_partition.limits.toml \
+    --sram-mw $FLAT_IR_SRAM_MW --out "$out" \
     || fail "merge of the layouts"
 
 # Solve both rails

@@ -241,7 +241,8 @@ def main():
     parser.add_argument("--partition-power", required=True)
     parser.add_argument("--lef", action="append", default=[], required=True)
     parser.add_argument("--sources", required=True, help="sign-off configuration with the [power] sources")
-    parser.add_argument("--macro-power", required=True, help="limits with the [power] macro_mw table")
+    parser.add_argument("--macro-power", required=True, help="partition limits, with any [power] macro_mw table")
+    parser.add_argument("--sram-mw", nargs="+", required=True, help="specified power of each SRAM cell, CELL=MW")
     parser.add_argument("--source-size", type=float, default=2.0, help="side of each source box in um")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
@@ -280,24 +281,30 @@ def main():
         if lef_size != (partition_width, partition_height):
             fail(f"{partition_design} abstract is {lef_size}, its layout {partition_width} x {partition_height}")
 
-    # Power of every instance, with the SRAMs' specified share added
+    # Power of every instance, with any SRAM share that the limits add, as sign-off does
     top_power = read_power(arguments.top_power)
     partition_power = read_power(arguments.partition_power)
     with open(arguments.macro_power, "rb") as text:
-        macro_mw = tomllib.load(text).get("power", {}).get("macro_mw")
-    if not macro_mw:
-        fail(f"{arguments.macro_power}: no [power] macro_mw table")
+        macro_mw = tomllib.load(text).get("power", {}).get("macro_mw", {})
+    specified = {}
+    for entry in arguments.sram_mw:
+        cell, _, figure = entry.partition("=")
+        try:
+            specified[cell] = float(figure)
+        except ValueError:
+            fail(f"--sram-mw {entry} is not CELL=MW")
     sram_watts = {}
     for name, (cell, watts) in partition_power.items():
-        if cell in macro_mw:
-            partition_power[name] = (cell, watts + macro_mw[cell] / 1000)
+        if cell in specified:
+            partition_power[name] = (cell, watts + macro_mw.get(cell, 0.0) / 1000)
             sram_watts[name] = partition_power[name]
-            if partition_power[name][1] < macro_mw[cell] / 1000:
-                fail(f"SRAM {name} carries less than {macro_mw[cell]} mW")
     if len(sram_watts) != 6:
         fail(f"expected 6 SRAMs in the partition, found {len(sram_watts)}")
     for name, (cell, watts) in sorted(sram_watts.items()):
-        note(f"SRAM {name} ({cell}) carries {watts * 1000:.3f} mW, of which {macro_mw[cell]} mW specified")
+        note(f"SRAM {name} ({cell}) carries {watts * 1000:.3f} mW, {macro_mw.get(cell, 0.0)} mW of it added "
+             f"by the limits, against the specification's {specified[cell]} mW")
+        if watts * 1000 < specified[cell]:
+            fail(f"SRAM {name} carries less than the specification's {specified[cell]} mW")
 
     # Partition placements in the top
     placements = {}

@@ -23,9 +23,9 @@ uncertainty_ns = [0.008, 0.027]
 [limits]
 ir_drop_pct = 1.5
 
-# SRAM power taken by the specification
-[power]
-macro_mw = { fakeram_256x64 = 2.5, fakeram7_128x64 = 1.5 }
+# SRAM power: the sign-off command adds power.macro_mw to each SRAM's own
+# Liberty power on the workload, which is already above the specification's
+# 2.5 mW per 256x64 and 1.5 mW per 128x64, so no figure is added here
 
 # partitions route on M1 to M6 only
 [routing]

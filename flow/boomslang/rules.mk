@@ -3,7 +3,7 @@
 TOP_THREADS ?= 6
 TOP_CELL_LIBS := $(call cell_libs,LVT,SS) $(call cell_libs,SLVT,SS)
 
-.PHONY: floorplan-top place-top cts-top global-route-top route-top eco-top final-top gds-top layout-top feed-points \
+.PHONY: floorplan-top place-top cts-top global-route-top route-top eco-top final-top gds-top layout-top feed-map check-feed-map \
 	check-channels picture-top typical-view-top signoff-top timing-top clean-top
 
 # Partition views
@@ -26,7 +26,7 @@ need_partition = for view in $(1); do \
 TOP_SDC := constraints/boomslang_layout.sdc
 TOP_LAYOUT_ENV = LEVEL=boomslang RESULTS_DIR=$(TOP) SDC_FILE=$(TOP_SDC) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
 	SLOW_LIBS="$(TOP_CELL_LIBS) $(TOP_VIEWS_DIR)/search_partition_ss.lib" FAST_LIBS= MACRO_LEFS=$(TOP_VIEWS_DIR)/search_partition.lef
-TOP_FLOW_COMMON := flow/load.tcl flow/boomslang/settings.tcl flow/scan_chains.tcl $(LAYOUT_HOOK_FILES) $(TOP_SDC) \
+TOP_FLOW_COMMON := flow/load.tcl flow/boomslang/settings.tcl flow/scan_chains.tcl flow/supply_pins.tcl flow/boomslang/feed_map.csv $(LAYOUT_HOOK_FILES) $(TOP_SDC) \
 	constraints/boomslang_func.sdc
 
 # From the clock tree on, hold is repaired at the fast corner as well.
@@ -105,16 +105,24 @@ $(TOP)/boomslang.png: $(TOP)/final.odb scripts/save_picture.tcl
 
 picture-top: $(TOP)/boomslang.png
 
-# Compare the partition's committed feed points with the top's grid
-FEED_INSTANCES := u_partition_0 u_partition_3
+# Supply bump map and its sign-off sources
+# The straps' centres and ends are the top grid's M9 (see check-feed-map).
+# The rule is the chip's bump rule that the integration notes state.
+FEED_MAP := flow/boomslang/feed_map.csv
+FEED_SOURCES := signoff/boomslang.feed.toml
+FEED_GRID := --die 408.78 212.22 --vdd-strap 10.696 --vss-strap 5.296 --strap-pitch 10.8 \
+	--strap-bottom 1.341 --strap-top 210.879 --pad 16 --min-pitch 27
+FEED_LAYOUT := --column-pitch 27 --row-pitch 27 --points 3 --point-step 6
 
-feed-points: $(TOP)/3_power.odb
-	@for instance in $(FEED_INSTANCES); do \
-		echo "feed: comparing signoff/search_partition.feed_$$instance.toml with $(TOP)/3_power.def"; \
-		scripts/partition_feed_points.py $(TOP)/3_power.def $(TOP_VIEWS_DIR)/search_partition.lef $$instance \
-			| diff -u signoff/search_partition.feed_$$instance.toml - \
-			|| { echo "feed: FAIL  $$instance is joined elsewhere; regenerate the file and rerun the partition's sign-off"; exit 1; }; \
-	done
+feed-map:
+	scripts/feed_map.py write --map $(FEED_MAP) --sources $(FEED_SOURCES) $(FEED_GRID) $(FEED_LAYOUT)
+
+check-feed-map:
+	scripts/feed_map.py check --map $(FEED_MAP) --sources $(FEED_SOURCES) $(FEED_GRID)
+	@echo "feed-map: the map written before release 1.1 must fail the rule"
+	@if scripts/feed_map.py check --map tests/cases/feed_map_release_1_0.csv $(FEED_GRID) > build/feed_map_bad.log; then \
+		cat build/feed_map_bad.log; echo "feed-map: FAIL  the overlapping map passed"; exit 1; fi
+	@tail -n 1 build/feed_map_bad.log
 
 # Sign-off of the top, whole or its timing alone between layouts
 # The top's levels check reads the partition's own whole run.

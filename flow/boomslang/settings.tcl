@@ -58,13 +58,13 @@ set clock_layers M4-M7
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 20
 
-# Power grid, fed over the M9 straps
+# Power grid, fed by the bumps of the feed map on the M9 straps
+# The M7 straps follow the partitions' supply pins. The eight partitions draw
+# about 360 mW through this grid, so M8 and M9 take straps of the widest width
+# the layers allow, and the two rails alternate every 5.4 um.
 set power_pin_layer M9
+set feed_map flow/boomslang/feed_map.csv
 set rail_width 0.018
-set strap_m7 {-width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0}
-# The eight partitions draw about 360 mW through this grid, each taken by
-# sign-off as one load at its centre, so M8 and M9 take straps of the widest
-# width the layers allow, and the two rails alternate every 5.4 um.
 set strap_m8 {-width 2.0 -spacing 3.4 -pitch 10.8 -offset 4.0}
 set strap_m9 {-width 2.0 -spacing 3.4 -pitch 10.8 -offset 4.0}
 set cut_pitch_m6_m7 0.078
