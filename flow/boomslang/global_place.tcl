@@ -30,8 +30,30 @@ foreach term [$block getBTerms] {
 }
 puts "ports: $band_buffers stream port buffers kept in the south band"
 
+# Keep every port buffer through placement
+# The placer's timing-driven repairs are kept, and they took the buffers off
+# 20 stream inputs once.
+set port_buffers [dict create]
+foreach term [$block getBTerms] {
+    set buffer [port_buffer $term]
+    if {$buffer ne "NULL"} {
+        dict set port_buffers [$term getName] [$buffer getName]
+    }
+}
+set_dont_touch [get_cells [dict values $port_buffers]]
+
 # Place, driven by timing, with room around each cell for the spine's routes
 global_placement -timing_driven -density $place_density -pad_left $place_padding -pad_right $place_padding
+
+# Check that each port still has its buffer
+unset_dont_touch [get_cells [dict values $port_buffers]]
+dict for {name buffer_name} $port_buffers {
+    set buffer [port_buffer [$block findBTerm $name]]
+    if {$buffer eq "NULL" || [$buffer getName] ne $buffer_name} {
+        stage_fail "port $name lost its buffer $buffer_name in placement"
+    }
+}
+puts "ports: [dict size $port_buffers] port buffers kept through placement"
 
 # Find the port behind a clock pin, through clock gates and buffers
 proc clock_port {iterm} {
