@@ -4,14 +4,16 @@ CHECK_THREADS ?= 4
 CHECK_CELL_LIBS := $(call cell_libs,LVT,SS) $(call cell_libs,SLVT,SS)
 
 # Latest layout file of a level
-# Stages are taken in order while each is newer than the one before, so that a
-# stage left over from an earlier run is passed over. The sign-off run's copy is
-# taken unless that stage is newer.
+# The final stage is taken where it exists, since a stage whose inputs did not
+# change is not rewritten and may be older than the one before it. Otherwise
+# stages are taken in order while each is newer than the one before. The
+# sign-off run's copy is taken unless the flow's file is newer.
 # $(1): level, $(2): extension
 latest_layout = $(shell last=; \
-	for file in $(wildcard build/$(1)/[0-9]_*.$(2) build/$(1)/final.$(2)); do \
+	for file in $(wildcard build/$(1)/[0-9]_*.$(2)); do \
 		if [ -z "$$last" ] || ! [ "$$last" -nt "$$file" ]; then last=$$file; else break; fi; \
 	done; \
+	if [ -f build/$(1)/final.$(2) ]; then last=build/$(1)/final.$(2); fi; \
 	signed=build/signoff/$(1)/layout/final.$(2); \
 	if [ -f $$signed ] && ! [ "$$last" -nt $$signed ]; then echo $$signed; else echo $$last; fi)
 
@@ -29,7 +31,7 @@ latency:
 
 # Every own check of the final layouts, on to the end after a failure
 OWN_CHECKS := scan-shift-partition scan-shift-top x-after-reset flat-timing flat-ir check-targets \
-	latency-netlist figures feed-points placed-cells
+	latency-netlist figures check-feed-map placed-cells supply-grid
 
 checks:
 	@failed=; \
@@ -68,3 +70,21 @@ check-targets:
 	scripts/check_targets.py --partition-def "$(CHECK_PARTITION_DEF)" \
 		--partition-floorplan-def $(PARTITION)/1_floorplan.def --top-def "$(CHECK_TOP_DEF)" \
 		--partition-lef $(TOP_VIEWS_DIR)/search_partition.lef --tech-lef $(TECH_LEF)
+
+# Supply grid where the top joins the partitions and its bumps
+# The second run moves every partition by 0.6 um, off its pin shapes, and must
+# fail, to show that the check can see a wrong landing.
+SUPPLY_GRID_DIR := build/supply_grid
+SUPPLY_GRID_CHECK = timeout 600 scripts/check_supply_grid.py --def "$(CHECK_TOP_DEF)" \
+	--partition-lef $(PARTITION)/views/search_partition.lef --feed-map flow/boomslang/feed_map.csv
+
+.PHONY: supply-grid
+supply-grid:
+	mkdir -p $(SUPPLY_GRID_DIR)
+	$(SUPPLY_GRID_CHECK) 2>&1 | tee $(SUPPLY_GRID_DIR)/check.log
+	if $(SUPPLY_GRID_CHECK) --shift-partitions 0.6 > $(SUPPLY_GRID_DIR)/shifted.log 2>&1; then \
+		echo "supply-grid: FAIL the shifted partitions passed, see $(SUPPLY_GRID_DIR)/shifted.log"; exit 1; \
+	fi
+	grep -q "^supply-grid: FAIL .*pin shapes without a full V6 array" $(SUPPLY_GRID_DIR)/shifted.log || \
+		{ echo "supply-grid: FAIL the shifted run did not fail on its landings, see $(SUPPLY_GRID_DIR)/shifted.log"; exit 1; }
+	@echo "supply-grid: shifted partitions fail as they must: $$(tail -1 $(SUPPLY_GRID_DIR)/shifted.log)"
