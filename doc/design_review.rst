@@ -107,6 +107,57 @@ their plusargs (see *Boomslang-ME verification plan*).
        beats until one with ``start``, and the sender restarts each channel at
        a row start.
      - ``test=resets``
+   * - 12
+     - The bump map of release 1.0 cannot be built. With 16 um pads, VDD and
+       VSS bumps in a row alternate 16.2 and 27.0 um apart, leaving 0.2 um
+       between pads, and each pair over a partition's centre stands 5.4 um
+       apart at one height, so its pads overlap. Every drop figure rested on
+       it, and no VSS bump fitted east of x = 372.5 um.
+     - high
+     - A feed point is a bump: a 16 um square pad on an M9 strap of its rail,
+       pad centres at least 27 um apart in x or in y. The map is laid out
+       again on that rule, in staggered rows 27 um apart, and reaches the
+       east end.
+     - ``make check-feed-map`` (fails on the release 1.0 map); flat drop and
+       the sign-off run's ``ir`` on the new map
+   * - 13
+     - M7 straps laid relative to each partition, with the die-wide pattern
+       elsewhere, leave most of the south port band without an M7 strap up to
+       M8, since the die-wide straps sit at a different offset from each
+       column's origin. About 200 um of band would hang on the M1 and M2
+       rails, and the router's supply check would still pass.
+     - high
+     - The M7 strap pitch is 11.376 um, a ninth of the column pitch, so one
+       die-wide pattern lands at the same offset on every partition and every
+       column keeps its straps through the band, the rows and the spine.
+     - ``make supply-grid`` (fails on an M7 strap that reaches no M8 strap);
+       flat drop at the cells
+   * - 14
+     - The top's own M9 supply pins are whole straps. A tool that loads the
+       block at the middle of each pin shape, as the sign-off command loads a
+       hardened block, puts the load about 26.6 um from the nearest bump row.
+     - medium
+     - The top's M9 pin shapes are the bump footprints of the feed map and the
+       rest of each strap is obstruction. The integration notes state the
+       partition's pin pattern for a chip that takes a partition apart.
+     - hand-off load check (pins against the feed map); integration notes
+   * - 15
+     - With short pin shapes, a rail's 153 shapes form one pin, so the router's
+       supply check passes when a single shape is joined. A top grid on a
+       12 um pitch would land 17 of the 153 V6 arrays that the partition's
+       drop figure assumes and pass every other check.
+     - medium
+     - A script on the top's DEF fails on a pin shape without a full V6 array
+       and on an array without a pin shape. The integration notes say that
+       the partition's figure holds only with every array.
+     - ``make supply-grid`` in ``make signoff`` and in the hand-off check,
+       seen to fail on a copy with the partitions shifted
+
+Faults 12 to 15 were found when the change of supply pins and feed map was
+reviewed, before work on it began. That review also found that the south row's
+mirror keeps x, so one x pattern serves both rows, and that the budget split
+at the V6 arrays holds, since a cell's drop is at most the worst array's drop
+plus the partition's own drop from ideal feeds there.
 
 Also noted, not shown to fail: every east-west signal of the top runs in the
 spine, an estimated 420 to 620 nets at the busiest cut, so the spine height is
