@@ -145,8 +145,11 @@ where the outcome changes, and checks that a write of the other bits never
 loses the bit in the cycles around it. A ``LAMBDA`` write during traffic is
 checked only loosely, since each macroblock may use the old or the new value.
 
-One mutant of the sign-off check stays alive, because no legal test can see
-it: the valid bit of a partition's macro stage (``pixel_aligner``) not cleared
-by reset. The shortest legal core reset holds a partition in reset for many
-cycles, long enough for its pipeline to empty, and both ``test=resets`` runs
-pass with it from a random start state.
+One mutant of each draw of the sign-off check stays alive, because no legal
+test can see it: a valid bit of a partition pipeline stage not cleared by
+reset, in the macro stage (``pixel_aligner``) in earlier draws and in the
+scoring stage (``local_best``, ``scored_valid``) in the current one. Each
+such bit follows a stage that the same reset clears, and the shortest legal
+core reset holds a partition in reset for many cycles, long enough for its
+pipeline to empty. Each survived the sign-off command's mutant runs of the
+bench.

@@ -159,6 +159,36 @@ timing at that stage unless the row says sign-off. Area is the die.
      - 
      - 0
      - 408.8 x 212.2 um
+   * - P7
+     - partition
+     - 680731a
+     - sign-off (PASS, recorded), pins at the top's landings
+     - +146.3
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 99.0 x 92.3 um
+   * - T6
+     - top
+     - 680731a
+     - sign-off (FAIL: electrical, port buffers lost in placement)
+     - +51.1
+     - 0
+     - +0.4
+     - 1,463 tracks over reserve, none over capacity
+     - 0
+     - 408.8 x 212.2 um
+   * - T7
+     - top
+     - 180e043
+     - sign-off (PASS, recorded)
+     - +119.2
+     - 0
+     - +2.9
+     - 1,036 tracks over reserve, none over capacity
+     - 0
+     - 408.8 x 212.2 um
 
 Records
 -------
@@ -177,3 +207,5 @@ Records
 * H1: hand-off views and their load check
 * F1, F2: make signoff from a fresh clone
 * R1: release runs of both levels
+* P7: partition with its supply pins at the top's landings
+* T6, T7: top level on the partition's landing pins and the new bump map
