@@ -289,10 +289,17 @@ Power
 
 Partitions route on M1 to M6, with their supply pins on M6. The top routes
 signals on M1 to M7, and its grid uses M7, M8 and M9, with M8 and M9 carrying
-power only. The static drop limit of 3% per rail is shared as 1.5% inside a
-partition and 1.5% at the top, because the two drops add. The SRAMs are taken
-at 2.5 mW per ``fakeram_256x64`` and 1.5 mW per ``fakeram7_128x64``, which is
-13 mW of SRAM power per partition.
+power only. The block is fed by bumps on its M9 straps, laid out on a pad rule
+of 16 um pads at least 27 um apart. The static drop limit of 3% per rail is
+shared as 1.5% inside a partition and 1.5% at the top, because the two drops
+add. The levels meet at the V6 arrays where the top's M7 straps land on the
+partition's M6 straps, and those landings are the partition's supply pins:
+the top's share runs from the bump to them, the partition's from them to its
+cells. The M7 straps repeat every 11.376 um, a ninth of the column pitch, so
+one pattern lands at the same place on every partition. The SRAMs are
+specified at 2.5 mW per ``fakeram_256x64`` and 1.5 mW per
+``fakeram7_128x64``, 13 mW per partition. Their own Liberty power on the
+workload is above these figures, and the drop is judged with it.
 
 Size
 ----
