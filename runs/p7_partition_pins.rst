@@ -14,9 +14,12 @@ from x = 3.216 um (VSS) and 4.240 um (VDD) to the shapes' west edges. The
 straps stay whole in the layout, and the abstract blocks the rest of M6. The
 pattern is the same in both rows, since the south row's mirror keeps x, so the
 partition's own sign-off run, which feeds a block at its pins, now judges the
-drop at exactly the points where the top feeds every instance. The two feed
-configurations of P5 (south row and north row) and their generator were
-removed. The locked limits no longer add ``power.macro_mw`` to the SRAMs.
+drop at exactly the points where the top feeds every instance. In either
+orientation the top lands a full array on every one of the 153 shapes of each
+rail, which ``make supply-grid`` checks on all eight instances, so each
+partition is fed at the same 153 points in both rows and the run's one figure
+holds for both. The two feed configurations of P5 (south row and north
+row) and their generator were therefore removed. The locked limits no longer add ``power.macro_mw`` to the SRAMs.
 
 The rest of the flow is unchanged. Global route had no overflow, detailed
 routing ended with no violation, and the whole run (on the files of commit
