@@ -150,9 +150,9 @@ The worst VDD pin of ``u_partition_3``, checked the same way, reads 0.530%.
    * - setup at SS, hold at FF, sign-off
      - +72.9 ps, +4.3 ps
      - +119.2 ps, +2.9 ps
-   * - flat timing, setup and hold
+   * - flat timing on the sign-off extraction, setup and hold
      - +72.3 ps, +1.9 ps
-     - +111.5 ps, +5.0 ps
+     - +119.1 ps, +4.8 ps
    * - drop, sign-off command, VDD and VSS
      - 3.06%, 3.25%
      - 0.55%, 0.61%
