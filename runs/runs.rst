@@ -190,6 +190,27 @@ timing at that stage unless the row says sign-off. Area is the die.
      - 0
      - 408.8 x 212.2 um
 
+   * - F3
+     - both
+     - ef1b509
+     - ``make signoff`` from a fresh clone (both PASS, 11 own checks pass)
+     - +119.2
+     - 0
+     - +2.9
+     - 
+     - 0
+     - 408.8 x 212.2 um
+   * - R2
+     - both
+     - ef1b509
+     - release runs (both PASS, released)
+     - +119.2
+     - 0
+     - +2.9
+     - 
+     - 0
+     - 408.8 x 212.2 um
+
 Records
 -------
 
@@ -209,3 +230,4 @@ Records
 * R1: release runs of both levels
 * P7: partition with its supply pins at the top's landings
 * T6, T7: top level on the partition's landing pins and the new bump map
+* F3, R2, H2: release 1.1 from a fresh clone
