@@ -113,6 +113,13 @@ Other checks
      - the placed partition against its floorplan and scan targets
    * - ``make check-channels``
      - the plain channels of the top at most 12 um
+   * - ``make check-feed-map``
+     - the bump map keeps its pad rule; the release 1.0 map, whose pads
+       overlap, must fail
+   * - ``make supply-grid``
+     - a full V6 array on every supply pin shape of every partition, none off
+       them, every M7 strap joined to M8, and the top's M9 pins on the bumps;
+       a copy with the partitions moved 0.6 um must fail
 
 Timing sweeps
 -------------
