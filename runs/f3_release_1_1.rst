@@ -67,4 +67,6 @@ top by the command, 0.65% and 0.62% at the partitions' pins and 1.08% and
 
 Not run in the clone: CI, which ran separately (8 of 8 steps in 1,250 s at
 commit 180e043, which differs from ef1b509 only in the two generated pin
-tables, which CI does not read).
+tables, which CI does not read). CI ran again in a fresh clone with an empty
+``HOME`` at commit cc8e2a6, after the release records: 8 of 8 steps passed in
+1,009 s.
