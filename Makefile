@@ -71,7 +71,7 @@ $(PARTITION)/synth.inputs: FORCE | $(PLATFORM_STAMP)
 $(PARTITION)/synth.v: $(PARTITION)/synth.inputs
 	@echo "synth-partition: synthesizing search_partition"
 	start=$$(date +%s); SYNTH_TOP=search_partition SYNTH_OUT=$(@D) SYNTH_THREADS=$(THREADS) SYNTH_LIBS="$(SLOW_LIBS)" \
-	SYNTH_SOURCES=rtl/search_partition.sv SYNTH_BLACKBOXES= SYNTH_RESETS=rst_n SYNTH_SDC=constraints/search_partition_func.sdc \
+	SYNTH_RTL_DIR=rtl SYNTH_SOURCES=rtl/search_partition.sv SYNTH_BLACKBOXES= SYNTH_RESETS=rst_n SYNTH_SDC=constraints/search_partition_func.sdc \
 	DONT_USE_CELLS="$(SYNTH_DONT_USE)" \
 		$(call synthesize,$(@D)) 2>&1 | tee $(@D)/synth.log; \
 		echo "synth-partition: took $$(( $$(date +%s) - start )) s"
@@ -87,7 +87,7 @@ $(TOP)/synth.inputs: FORCE | $(PLATFORM_STAMP)
 $(TOP)/synth.v: $(TOP)/synth.inputs
 	@echo "synth-top: synthesizing boomslang"
 	start=$$(date +%s); SYNTH_TOP=boomslang SYNTH_OUT=$(@D) SYNTH_THREADS=$(THREADS) SYNTH_LIBS="$(SLOW_LIBS)" \
-	SYNTH_SOURCES="rtl/boomslang.sv rtl/search_partition.sv" SYNTH_BLACKBOXES=search_partition \
+	SYNTH_RTL_DIR=rtl SYNTH_SOURCES="rtl/boomslang.sv rtl/search_partition.sv" SYNTH_BLACKBOXES=search_partition \
 	SYNTH_RESETS="core_rst_n ring_rst_n" \
 	SYNTH_SDC=constraints/boomslang_func.sdc DONT_USE_CELLS="$(SYNTH_DONT_USE)" \
 		$(call synthesize,$(@D)) 2>&1 | tee $(@D)/synth.log; \
@@ -104,13 +104,13 @@ size-breakdown: | $(PLATFORM_STAMP)
 	@echo "size: synthesizing search_partition with its units kept"
 	mkdir -p $(SIZE_DIR)/search_partition $(SIZE_DIR)/boomslang
 	SYNTH_TOP=search_partition SYNTH_OUT=$(SIZE_DIR)/search_partition SYNTH_THREADS=$(THREADS) SYNTH_LIBS="$(SLOW_LIBS)" \
-	SYNTH_SOURCES=rtl/search_partition.sv SYNTH_BLACKBOXES= SYNTH_RESETS=rst_n SYNTH_SDC=constraints/search_partition_func.sdc \
+	SYNTH_RTL_DIR=rtl SYNTH_SOURCES=rtl/search_partition.sv SYNTH_BLACKBOXES= SYNTH_RESETS=rst_n SYNTH_SDC=constraints/search_partition_func.sdc \
 	DONT_USE_CELLS="$(SYNTH_DONT_USE)" SYNTH_KEEP_HIERARCHY=1 \
 		$(call synthesize,$(SIZE_DIR)/search_partition) > $(SIZE_DIR)/search_partition/synth.log 2>&1
 	scripts/module_cells.py $(SIZE_DIR)/search_partition/synth.v --top search_partition | tee $(SIZE_DIR)/search_partition.txt
 	@echo "size: synthesizing boomslang with its units kept"
 	SYNTH_TOP=boomslang SYNTH_OUT=$(SIZE_DIR)/boomslang SYNTH_THREADS=$(THREADS) SYNTH_LIBS="$(SLOW_LIBS)" \
-	SYNTH_SOURCES="rtl/boomslang.sv rtl/search_partition.sv" SYNTH_BLACKBOXES=search_partition \
+	SYNTH_RTL_DIR=rtl SYNTH_SOURCES="rtl/boomslang.sv rtl/search_partition.sv" SYNTH_BLACKBOXES=search_partition \
 	SYNTH_RESETS="core_rst_n ring_rst_n" SYNTH_SDC=constraints/boomslang_func.sdc \
 	DONT_USE_CELLS="$(SYNTH_DONT_USE)" SYNTH_KEEP_HIERARCHY=1 \
 		$(call synthesize,$(SIZE_DIR)/boomslang) > $(SIZE_DIR)/boomslang/synth.log 2>&1

@@ -22,12 +22,14 @@ set_design_rules -same_polarity
 # Name the reset inputs
 set_reset_inputs $::env(SYNTH_RESETS)
 
-# Read the sources
+# Read the sources from the given folder
+# A patched copy of the tree names its own folder, so that no module is found
+# in the frozen one.
 set blackboxes {}
 foreach module $::env(SYNTH_BLACKBOXES) {
     lappend blackboxes -blackbox $module
 }
-read_rtl -top $top -library_dir rtl {*}$blackboxes {*}$::env(SYNTH_SOURCES)
+read_rtl -top $top -library_dir $::env(SYNTH_RTL_DIR) {*}$blackboxes {*}$::env(SYNTH_SOURCES)
 
 # Keep every unit apart for a size breakdown, when asked
 if {[info exists ::env(SYNTH_KEEP_HIERARCHY)] && $::env(SYNTH_KEEP_HIERARCHY)} {
