@@ -127,7 +127,7 @@ placed-cells: $(PARTITION)/final.odb $(TOP)/final.odb
 
 LAYOUT_ENV = LEVEL=search_partition RESULTS_DIR=$(PARTITION) SDC_FILE=constraints/search_partition_func.sdc \
 	DONT_USE_CELLS="$(LAYOUT_DONT_USE)" FAST_LIBS="$(FAST_LIBS)" LAYOUT_HOOK=$(PARTITION_LAYOUT_HOOK)
-FLOW_COMMON := flow/load.tcl flow/search_partition/settings.tcl flow/scan_chains.tcl flow/supply_pins.tcl $(LAYOUT_HOOK_FILES) \
+FLOW_COMMON := flow/load.tcl flow/search_partition/settings.tcl flow/scan_chains.tcl flow/supply_pins.tcl flow/spare_cells.tcl $(LAYOUT_HOOK_FILES) \
 	constraints/search_partition_func.sdc
 
 # $(1): stage, $(2): script, $(3): input file

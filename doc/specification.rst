@@ -301,6 +301,81 @@ specified at 2.5 mW per ``fakeram_256x64`` and 1.5 mW per
 ``fakeram7_128x64``, 13 mW per partition. Their own Liberty power on the
 workload is above these figures, and the drop is judged with it.
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a later functional fix can be made in
+the metal and via layers alone. The cells come in groups, and every group
+holds the same 14 cells:
+
+.. list-table:: Cells of a spare group
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - role
+     - cell
+     - count
+   * - inverter
+     - ``INVx2_ASAP7_75t_L``
+     - 2
+   * - buffer
+     - ``BUFx4_ASAP7_75t_L``
+     - 1
+   * - NAND2
+     - ``NAND2x1_ASAP7_75t_L``
+     - 2
+   * - NOR2
+     - ``NOR2x1_ASAP7_75t_L``
+     - 2
+   * - AND-OR
+     - ``AO21x1_ASAP7_75t_L``
+     - 1
+   * - OR-AND
+     - ``OA21x2_ASAP7_75t_L``
+     - 1
+   * - XOR
+     - ``XOR2x1_ASAP7_75t_L``
+     - 1
+   * - hold buffer, as hold repair uses
+     - ``BUFx2_ASAP7_75t_L``
+     - 1
+   * - scan flip-flop, as scan insertion uses
+     - ``SDFHx1_ASAP7_75t_L``
+     - 2
+   * - tie
+     - ``TIELOx1_ASAP7_75t_L``
+     - 1
+
+A group is sized for a patch of a few registers and a few dozen gates: the
+first change planned for the top takes four flip-flops and about twenty-five
+gates, which two groups' flip-flops and four to six groups' gates cover. The
+cells are named ``spare_``\ *group*\ ``_``\ *role*\ ``_``\ *copy*, and the tie
+``spare_``\ *group*\ ``_tie``.
+
+The group's tie cell holds every gate input and both flip-flops' data inputs
+low, and the gates' outputs are left open. The flip-flops are clocked by
+``core_clk`` from the tree, take the chains' scan enable and stand on the scan
+chains, so a flip-flop that a fix takes is already clocked, balanced and
+scanned, and the fix changes neither the clock tree nor the chains. Repair may
+size a spare flip-flop up, since it drives its chain.
+
+The groups are placed after global placement, where the logic that a fix is
+likely to touch has settled, and are legalized with the other cells.
+
+* In the partition the groups cover the box that holds 90% of the difference
+  lanes' and the write path's registers, in a grid of 3 by 4 with the groups
+  about 16 um apart. That is 12 groups and 168 cells, 1.2% of the partition's
+  standard cells.
+* At the top, 17 groups stand along the middle of the spine and 17 in the
+  south band of port buffers, both about 24 um apart, and 2 more over the ring
+  node and the register file. That is 36 groups and 504 cells, 2.5% of the
+  top's standard cells.
+
+The partition's starting utilization of 52% is taken at the floorplan, before
+the spares exist, and measures 51.9% of the 3,945 um\ :sup:`2` outside the
+macros and halos. The spares add 21 um\ :sup:`2` of standard cells there,
+which would make it 52.4%.
+
 Size
 ----
 

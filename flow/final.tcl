@@ -11,6 +11,7 @@ set antenna_count [check_antennas -report_file $stage_output.antenna.rpt]
 puts "final: $antenna_count antenna violations"
 
 # Write the layout, and a netlist without the cells that carry no logic
+check_spare_cells
 write_def $stage_output.def
 write_verilog -remove_cells $physical_cells $stage_output.v
 write_db $stage_output.odb

@@ -6,6 +6,9 @@ source flow/scan_chains.tcl
 # Place, driven by timing
 global_placement -timing_driven -density $place_density
 
+# Place the spare groups over the difference lanes and the write path
+place_spares [list NULL [grid_points [unit_box $spare_units] $spare_pitch]]
+
 # Collect the scan flops with their places
 set flops {}
 foreach inst [$block getInsts] {

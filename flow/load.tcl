@@ -12,6 +12,7 @@ proc stage_fail {message} {
     puts "layout: FAILED: $message"
     exit 1
 }
+source flow/spare_cells.tcl
 
 # Read the slow corner, and the fast one where the stage gets its libraries
 if {[info exists ::env(FAST_LIBS)] && $::env(FAST_LIBS) ne ""} {
@@ -175,6 +176,7 @@ proc report_stage_timing {} {
 # Write the database, a DEF for the open tools and a netlist
 proc save_stage {} {
     global stage_output
+    check_spare_cells
     write_def $stage_output.def
     write_verilog -remove_cells {TAPCELL*} $stage_output.v
     write_db $stage_output.odb

@@ -61,7 +61,10 @@ proc chain_flops {net flops} {
         [$inst findITerm SI] connect $net
         set next [[$inst findITerm QN] getNet]
         if {$next eq "NULL"} {
-            set next [odb::dbNet_create $::block "scan_net_[llength [$::block getNets]]"]
+            set next [odb::dbNet_create $::block "[$inst getName]_scan_out"]
+            if {$next eq "NULL"} {
+                stage_fail "no new net for the scan output of [$inst getName]"
+            }
             [$inst findITerm QN] connect $next
         }
         set net $next
@@ -270,10 +273,10 @@ proc order_chains_along_tree {poor_end} {
         incr total [llength $order]
     }
 
-    # Remove buffers and inverters left driving nothing
+    # Remove buffers and inverters left driving nothing, but the spares
     set removed 0
     foreach inst [$::block getInsts] {
-        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
         set output [[$inst findITerm Y] getNet]
         if {$output eq "NULL" || ([llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0)} {
             if {$output ne "NULL"} {

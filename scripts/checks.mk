@@ -31,7 +31,7 @@ latency:
 
 # Every own check of the final layouts, on to the end after a failure
 OWN_CHECKS := scan-shift-partition scan-shift-top x-after-reset flat-timing flat-ir check-targets \
-	latency-netlist figures check-feed-map placed-cells supply-grid
+	latency-netlist figures check-feed-map placed-cells supply-grid spare-cells
 
 checks:
 	@failed=; \
@@ -88,3 +88,24 @@ supply-grid:
 	grep -q "^supply-grid: FAIL .*pin shapes without a full V6 array" $(SUPPLY_GRID_DIR)/shifted.log || \
 		{ echo "supply-grid: FAIL the shifted run did not fail on its landings, see $(SUPPLY_GRID_DIR)/shifted.log"; exit 1; }
 	@echo "supply-grid: shifted partitions fail as they must: $$(tail -1 $(SUPPLY_GRID_DIR)/shifted.log)"
+
+# Spare cells of each level through every stage from global placement on
+# The second run takes a copy of the top's final layout without one spare and
+# must fail, to show that the count can see a loss.
+SPARE_STAGES := 4_global_place 5_place 6_cts 7_global_route 8_route 9_eco final
+SPARE_DIR := build/spare_cells
+
+.PHONY: spare-cells
+spare-cells:
+	mkdir -p $(SPARE_DIR)
+	scripts/spare_cells.py --level search_partition $(foreach stage,$(SPARE_STAGES),$(PARTITION)/$(stage).def) \
+		| tee $(SPARE_DIR)/search_partition.log
+	scripts/spare_cells.py --level boomslang $(foreach stage,$(SPARE_STAGES),$(TOP)/$(stage).def) | tee $(SPARE_DIR)/boomslang.log
+	grep -q '^ *- spare_0_hold_0 ' $(TOP)/final.def
+	awk '!/^ *- spare_0_hold_0 /' $(TOP)/final.def > $(SPARE_DIR)/final_without_spare.def
+	if scripts/spare_cells.py --level boomslang $(TOP)/4_global_place.def $(SPARE_DIR)/final_without_spare.def \
+		> $(SPARE_DIR)/lost.log; then \
+		echo "spare-cells: FAIL a layout without spare_0_hold_0 passed, see $(SPARE_DIR)/lost.log"; exit 1; fi
+	grep -q "lost hold 35 of 36" $(SPARE_DIR)/lost.log || \
+		{ echo "spare-cells: FAIL the copy did not fail on its lost spare, see $(SPARE_DIR)/lost.log"; exit 1; }
+	@echo "spare-cells: the copy without one spare fails as it must: $$(grep 'lost hold' $(SPARE_DIR)/lost.log)"

@@ -30,9 +30,10 @@ foreach term [$block getBTerms] {
 }
 puts "ports: $band_buffers stream port buffers kept in the south band"
 
-# Keep every port buffer through placement
-# The placer's timing-driven repairs are kept, and they took the buffers off
-# 20 stream inputs once.
+# Keep every port buffer and its net to the port through placement
+# The placer's timing-driven repairs are kept. They took the buffers off 20
+# stream inputs once, and once put a buffer between a scan input and its port
+# buffer.
 set port_buffers [dict create]
 foreach term [$block getBTerms] {
     set buffer [port_buffer $term]
@@ -40,13 +41,16 @@ foreach term [$block getBTerms] {
         dict set port_buffers [$term getName] [$buffer getName]
     }
 }
+set port_nets [lmap name [dict keys $port_buffers] { [[$block findBTerm $name] getNet] getName }]
 set_dont_touch [get_cells [dict values $port_buffers]]
+set_dont_touch [get_nets $port_nets]
 
 # Place, driven by timing, with room around each cell for the spine's routes
 global_placement -timing_driven -density $place_density -pad_left $place_padding -pad_right $place_padding
 
 # Check that each port still has its buffer
 unset_dont_touch [get_cells [dict values $port_buffers]]
+unset_dont_touch [get_nets $port_nets]
 dict for {name buffer_name} $port_buffers {
     set buffer [port_buffer [$block findBTerm $name]]
     if {$buffer eq "NULL" || [$buffer getName] ne $buffer_name} {
@@ -54,6 +58,27 @@ dict for {name buffer_name} $port_buffers {
     }
 }
 puts "ports: [dict size $port_buffers] port buffers kept through placement"
+
+# Find the spine between the rows of partitions
+set spine_bottom [$core yMin]
+set spine_top [$core yMax]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $partition_master} continue
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq $south_orientation} {
+        set spine_bottom [expr {max($spine_bottom, [$box yMax])}]
+    } else {
+        set spine_top [expr {min($spine_top, [$box yMin])}]
+    }
+}
+set spine_middle [expr {($spine_bottom + $spine_top) / 2}]
+
+# Place the spare groups along the spine, in the south band, and over the
+# ring node and the register file
+set spine_points [grid_points [list [$core xMin] $spine_middle [$core xMax] $spine_middle] $spare_pitch]
+set band_points [grid_points [list [$core xMin] $band_bottom [$core xMax] $band_bottom] $spare_pitch]
+set register_points [grid_points [unit_box $spare_units] $spare_pitch]
+place_spares [list NULL $spine_points $band_group $band_points NULL $register_points]
 
 # Find the port behind a clock pin, through clock gates and buffers
 proc clock_port {iterm} {

@@ -26,7 +26,7 @@ need_partition = for view in $(1); do \
 TOP_SDC := constraints/boomslang_layout.sdc
 TOP_LAYOUT_ENV = LEVEL=boomslang RESULTS_DIR=$(TOP) SDC_FILE=$(TOP_SDC) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
 	SLOW_LIBS="$(TOP_CELL_LIBS) $(TOP_VIEWS_DIR)/search_partition_ss.lib" FAST_LIBS= MACRO_LEFS=$(TOP_VIEWS_DIR)/search_partition.lef
-TOP_FLOW_COMMON := flow/load.tcl flow/boomslang/settings.tcl flow/scan_chains.tcl flow/supply_pins.tcl flow/boomslang/feed_map.csv $(LAYOUT_HOOK_FILES) $(TOP_SDC) \
+TOP_FLOW_COMMON := flow/load.tcl flow/boomslang/settings.tcl flow/scan_chains.tcl flow/supply_pins.tcl flow/spare_cells.tcl flow/boomslang/feed_map.csv $(LAYOUT_HOOK_FILES) $(TOP_SDC) \
 	constraints/boomslang_func.sdc
 
 # From the clock tree on, hold is repaired at the fast corner as well.

@@ -86,6 +86,28 @@ set synchronizer_first_stage {\.stage1(\[[0-9]+\])?}
 set place_density 0.6
 set place_padding 2
 
+# Spare cells
+# A group holds the plain gates that a patch needs, a hold buffer of the kind
+# that hold repair uses and two scan flops of the type that scan insertion
+# uses, with a tie cell of its own.
+set spare_tie_cell TIELOx1_ASAP7_75t_L
+set spare_group {
+    inv   INVx2_ASAP7_75t_L   2
+    buf   BUFx4_ASAP7_75t_L   1
+    nand2 NAND2x1_ASAP7_75t_L 2
+    nor2  NOR2x1_ASAP7_75t_L  2
+    ao21  AO21x1_ASAP7_75t_L  1
+    oa21  OA21x2_ASAP7_75t_L  1
+    xor2  XOR2x1_ASAP7_75t_L  1
+    hold  BUFx2_ASAP7_75t_L   1
+    flop  SDFHx1_ASAP7_75t_L  2
+}
+
+# Groups about 25 um apart along the spine and the south band, and over the
+# ring node and the register file
+set spare_pitch 25
+set spare_units {u_register_file u_ring_node}
+
 # Clock tree
 # The tree is built to the clock slew limit at the slow corner, in ps, on M5
 # wire values.
