@@ -45,3 +45,9 @@ top_layout = LAYOUT_HOOK=$(TOP_LAYOUT_HOOK) $(LAYPNR) -threads $(TOP_THREADS) -n
 # and a script. Flat timing runs four timer sessions side by side.
 check_simulator = $(POPPY) sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) --timescale 1ns/1ps --seed 1
 check_timer = $(LAYPNR) -threads 1 -no_splash -exit
+
+# Metal-only ECO of the top, with the top's settings and the ECO's routing
+# $(1): stage script, $(2): log file
+ECO_LAYOUT_HOOK := tools/laypnr_eco.tcl
+ECO_HOOK_FILES := $(ECO_LAYOUT_HOOK) tools/laypnr_eco_route.tcl
+eco_layout = LAYOUT_HOOK=$(ECO_LAYOUT_HOOK) $(LAYPNR) -threads $(TOP_THREADS) -no_splash -exit -log $(2) $(1)
