@@ -267,6 +267,9 @@ include flow/boomslang/rules.mk
 # Own checks of the targets that sign-off does not measure
 include scripts/checks.mk
 
+# Metal-only ECO of the top on its routed base
+include eco/rules.mk
+
 # Hand-off views and the whole sign-off
 include flow/handoff.mk
 

@@ -479,6 +479,14 @@ top then queues four weight words, for references 0 to 3, directly after that
 macroblock's motion words, stores the values in the ``WEIGHT`` registers and
 sets the channel's bit in ``STATUS.weights_ready``.
 
+Software reads a channel's ``WEIGHT`` registers and then clears its
+``weights_ready`` bit. A field end that finds that bit still set overwrites the
+channel's ``WEIGHT`` registers all the same, and also sets the channel's bit in
+``STATUS.weights_overrun``, so that software that read late can tell that it
+lost a field's weights. A ring write that clears ``weights_ready`` in the cycle
+of the field end's set counts as clearing it first: that field end sets
+``weights_ready`` again and leaves ``weights_overrun`` as it was.
+
 A recon beat tagged with field *f* that is summed after the calculation of
 bank *f* has started counts towards the next field that uses bank *f*. Because
 updates are sent in packet order, every beat of a field arrives before its
@@ -614,7 +622,7 @@ All registers are 16 bits; unused bits read 0 and ignore writes.
      - W1C
      - 0
      - ``[3:0]`` weights_ready per channel, ``[4]`` cur_dropped,
-       ``[5]`` recon_dropped
+       ``[5]`` recon_dropped, ``[9:6]`` weights_overrun per channel
    * - ``0x04`` + *c*
      - ``LAMBDA``\ *c*
      - RW
@@ -629,7 +637,13 @@ All registers are 16 bits; unused bits read 0 and ignore writes.
 Where the two domains meet on one register:
 
 * ``STATUS``: when the core sets a bit in the same cycle as a ring write clears
-  it, the bit stays set.
+  it, the bit stays set. This holds for ``weights_overrun`` too.
+
+The ``weights_overrun`` field is made by a metal-only change of the routed
+top (the ECO ``overrun``). A top built without that change, the base, reads 0
+in ``STATUS[9:6]`` and ignores writes to those bits. Everything else is the
+same in both: the weight words on the result stream, the latencies and the
+throughput.
 * ``LAMBDA``\ *c*: the merge reads it when it starts a macroblock. A write
   takes effect for the macroblocks whose merge starts after it, and the four
   words of a macroblock always use one value.

@@ -1,0 +1,104 @@
+# Metal-only ECO of the top: the weights-overrun field of STATUS
+# The frozen sources stay as they are. The change is a patch that is applied to
+# a copy of the tree, and the ECO is a script on the routed top.
+
+ECO := build/boomslang_overrun
+ECO_TREE := $(ECO)/tree
+ECO_PATCH := eco/overrun/overrun.patch
+ECO_SCRIPT := eco/overrun/eco.tcl
+ECO_SOURCES := design.json $(RTL) tb/boomslang_model.sv tb/boomslang_tb.sv
+
+.PHONY: eco-tree synth-overrun eco-cones overrun-test layout-overrun gds-overrun signoff-overrun \
+	overrun-netlist overrun-latency overrun-masks
+
+# Patched copy of the sources, and its design description
+$(ECO)/tree.inputs: FORCE
+	@scripts/stamp_inputs.sh $@ $(ECO_PATCH) $(ECO_SOURCES) scripts/eco_design.py
+
+$(ECO)/tree.done: $(ECO)/tree.inputs
+	@echo "eco: applying $(ECO_PATCH) to a copy of the sources"
+	rm -rf $(ECO_TREE)
+	mkdir -p $(ECO_TREE)/tb
+	cp -R rtl design.json $(ECO_TREE)/
+	cp tb/boomslang_model.sv tb/boomslang_tb.sv $(ECO_TREE)/tb/
+	patch -p1 --no-backup-if-mismatch --batch -d $(ECO_TREE) < $(ECO_PATCH)
+	scripts/eco_design.py $(ECO_TREE)/design.json $(ECO_TREE) > $(ECO)/design.json
+	cp $< $@
+
+eco-tree: $(ECO)/tree.done
+
+# Synthesis of the patched copy, from its own folder alone
+$(ECO)/synth.inputs: FORCE $(ECO)/tree.done | $(PLATFORM_STAMP)
+	@STAMP_SETTINGS="$(SYNTH_DONT_USE)" scripts/stamp_inputs.sh $@ \
+		$(ECO)/tree.done constraints/boomslang_func.sdc tools/synth.tcl $(SLOW_LIBS)
+
+$(ECO)/synth.v: $(ECO)/synth.inputs
+	@echo "synth-overrun: synthesizing the patched boomslang"
+	start=$$(date +%s); SYNTH_TOP=boomslang SYNTH_OUT=$(@D) SYNTH_THREADS=$(THREADS) SYNTH_LIBS="$(SLOW_LIBS)" \
+	SYNTH_RTL_DIR=$(ECO_TREE)/rtl SYNTH_SOURCES="$(ECO_TREE)/rtl/boomslang.sv $(ECO_TREE)/rtl/search_partition.sv" \
+	SYNTH_BLACKBOXES=search_partition SYNTH_RESETS="core_rst_n ring_rst_n" \
+	SYNTH_SDC=constraints/boomslang_func.sdc DONT_USE_CELLS="$(SYNTH_DONT_USE)" \
+		$(call synthesize,$(@D)) 2>&1 | tee $(@D)/synth.log; \
+		echo "synth-overrun: took $$(( $$(date +%s) - start )) s"
+
+synth-overrun: $(ECO)/synth.v
+
+# Registers whose fan-in changed between the frozen and the patched synthesis
+eco-cones: $(ECO)/synth.v $(TOP)/synth.v
+	scripts/eco_cones.py $(TOP)/synth.v $(ECO)/synth.v --lib "$(SLOW_LIBS)" | tee $(ECO)/cones.txt
+
+# The overrun case fails on the frozen sources and passes on the patched copy
+OVERRUN_CASE := +test=overrun +seed=10
+
+overrun-test: $(ECO)/tree.done
+	SIMULATOR="$(check_simulator)" scripts/eco_test.sh overrun_frozen fail rtl $(ECO_TREE) "$(OVERRUN_CASE)"
+	SIMULATOR="$(check_simulator)" scripts/eco_test.sh overrun_patched pass $(ECO_TREE)/rtl $(ECO_TREE) "$(OVERRUN_CASE)"
+
+# The ECO on the routed top
+# The stage reads the top's DEF, applies the ECO script and routes only the
+# nets that it changed, on the layers given here, while every other net is
+# held. The wiring comparison then fails on any held net that moved and on any
+# patch wire above those layers.
+ECO_LAYERS := M2-M4
+
+$(ECO)/final.inputs: FORCE $(TOP)/final.odb
+	@$(call need_partition,$(TOP_VIEWS) $(TOP_FAST_VIEW))
+	@STAMP_SETTINGS="$(LAYOUT_DONT_USE) $(ECO_LAYERS)" scripts/stamp_inputs.sh $@ $(TOP)/final.def flow/metal_eco.tcl \
+		$(ECO_SCRIPT) scripts/compare_eco_wiring.py $(TOP_FLOW_COMMON) $(ECO_HOOK_FILES) $(TECH_LEF) $(CELL_LEFS) $(TOP_CELL_LIBS) \
+		$(TOP_VIEWS) $(TOP_FAST_LIBS)
+
+$(ECO)/final.odb: $(ECO)/final.inputs
+	@echo "layout-overrun: ECO on $(TOP)/final.def"
+	start=$$(date +%s); $(TOP_LAYOUT_ENV) $(TOP_FAST_ENV) RESULTS_DIR=$(ECO) STAGE_INPUT=$(TOP)/final.def \
+		STAGE_OUTPUT=$(ECO)/final ECO_SCRIPT=$(ECO_SCRIPT) ECO_LAYERS=$(ECO_LAYERS) \
+		$(call eco_layout,flow/metal_eco.tcl,$(ECO)/final.log); \
+		echo "layout-overrun: took $$(( $$(date +%s) - start )) s"
+	scripts/compare_eco_wiring.py $(TOP)/final.def $(ECO)/final.def --rerouted $(ECO)/final.nets --lef $(TECH_LEF) \
+		--top-layer $(lastword $(subst -, ,$(ECO_LAYERS))) --layers $(ECO)/final.layers | tee $(ECO)/final.wiring
+
+# GDS of the ECO, with the partitions' own GDS as instances
+$(ECO)/boomslang.gds: $(ECO)/final.odb scripts/stream_gds.py
+	@$(call need_partition,$(PARTITION_GDS) $(TOP_VIEWS_DIR)/search_partition.lef)
+	@echo "gds: streaming the ECO of boomslang"
+	scripts/stream_gds.py $(ECO)/final.def $@ --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		$(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(TOP_VIEWS_DIR)/search_partition.lef,--lef $(lef)) \
+		$(foreach gds,$(CELL_GDS) $(PARTITION_GDS),--gds $(gds))
+
+layout-overrun: $(ECO)/boomslang.gds $(ECO)/synth.v $(ECO)/tree.done
+
+# Sign-off of the ECO; its levels check reads the partition's own whole run
+signoff-overrun: layout-overrun
+	signoff run signoff/boomslang_overrun.toml -D partition=$(PARTITION) -D top=$(TOP) -D eco=$(ECO) \
+		--out build/signoff/boomslang_overrun
+
+# The overrun case on the routed netlists, with the partitions' sources: it
+# fails on the base and passes on the ECO
+overrun-netlist: $(ECO)/final.odb $(ECO)/tree.done
+	SIMULATOR="$(check_simulator)" CELL_LIBS="$(CHECK_CELL_LIBS)" scripts/eco_test.sh overrun_base_netlist fail \
+		$(ECO_TREE)/rtl $(ECO_TREE) "$(OVERRUN_CASE)" $(TOP)/final.v
+	SIMULATOR="$(check_simulator)" CELL_LIBS="$(CHECK_CELL_LIBS)" scripts/eco_test.sh overrun_netlist pass \
+		$(ECO_TREE)/rtl $(ECO_TREE) "$(OVERRUN_CASE)" $(ECO)/final.v
+
+# Both latencies on the ECO's routed netlist with the routed partitions
+overrun-latency: $(ECO)/final.odb
+	$(MAKE) --no-print-directory latency-netlist LATENCY_TOP_NETLIST=$(ECO)/final.v
