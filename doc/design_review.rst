@@ -153,11 +153,72 @@ their plusargs (see *Boomslang-ME verification plan*).
      - ``make supply-grid`` in ``make signoff`` and in the hand-off check,
        seen to fail on a copy with the partitions shifted
 
+   * - 16
+     - Spares removed or the stage stopped. Stitching follows global placement
+       in the same stage, so the spare flip-flops must be connectable there,
+       but a cell marked to be kept refuses new connections and stops the tree
+       builder. After the tree, the sweep behind the chain reordering removes
+       every buffer and inverter without a load, which takes each group's
+       inverters, buffer and hold buffer, and stops the stage where they are
+       marked.
+     - high
+     - Every stage that removes unloaded cells leaves ``spare_*`` alone. The
+       spare gates are kept from repair once their ties and supplies are
+       connected, and the spare flip-flops are never marked. The ECO script
+       releases the cells that it rewires.
+     - count of spares by role in every stage of both levels, seen to fail on
+       the clock tree stage with the sweep's guard and the marks taken off;
+       ``make spare-cells``
+   * - 17
+     - A base built from the RTL with the change taken back out breaks the
+       rule that an ECO leaves the frozen sources as they are, and cannot be
+       signed off: with the new register file in ``rtl/`` the base's RTL check
+       reads 0x0041 where the base gives 0x0001, and a synthesis that finds
+       modules through the source folder takes the new register file into the
+       base without notice.
+     - high
+     - The sources stay frozen. The change is a patch that the build applies
+       to a copy, and synthesis and the simulator take their source folder
+       from a variable. The ECO has its own sign-off configuration with the
+       top's limits, a frozen-layout table and its own targets.
+     - whole sign-off runs of both bases and of the ECO; ``make overrun-test``
+       (fails on the frozen sources, passes on the copy)
+   * - 18
+     - The router moves neighbouring wires and clock trunks when it reroutes
+       the nets that a patch touches. The patch lies by the register file,
+       where the spine is crowded and the core clock runs, and the frozen
+       keys for cells, ports, pins, outline and clock tree compare no wires,
+       so clock wiring could move under +2.9 ps of hold slack unseen.
+     - medium
+     - Only the patch's nets are routed. Every other net is held as special
+       wiring from the base's DEF while they route, and the frozen-layout
+       table lists every layer that the patch does not need, the clock's and
+       the power grid's among them.
+     - the ECO's frozen check with its layers; hold at the fast corner in its
+       whole run; the stated masks
+   * - 19
+     - The four new status bits are spare flip-flops that take the ring's
+       request data and address, but the crossing entry for that data names
+       ``u_register_file.*`` only, so the crossing check fails on an unlisted
+       crossing.
+     - low
+     - The ECO's crossing entry names the spare flip-flops that the patch
+       takes.
+     - the ECO's crossing check
+
 Faults 12 to 15 were found when the change of supply pins and feed map was
 reviewed, before work on it began. That review also found that the south row's
 mirror keeps x, so one x pattern serves both rows, and that the budget split
 at the V6 arrays holds, since a cell's drop is at most the worst array's drop
 plus the partition's own drop from ideal feeds there.
+
+Faults 16 to 19 were found when the spare cells and the first metal-only ECO
+were reviewed, before work on them began. That review also found that the
+overrun rule cannot be beaten by software that reads and then clears, because
+the overrun decision comes 85 core cycles after the first ``WEIGHT`` write and
+two register accesses are about 90 core cycles apart, and that the flip-flops
+that the ECO takes are already sinks of the tree, so the clock tree stays as
+it was.
 
 Also noted, not shown to fail: every east-west signal of the top runs in the
 spine, an estimated 420 to 620 nets at the busiest cut, so the spine height is

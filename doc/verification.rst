@@ -87,6 +87,26 @@ later window beat. A watchdog ends a run that hangs. Every run ends with
        away from its reset value, and writes), with an access in the first
        cycle after each reset; from a random start state
 
+The ECO ``overrun`` adds one run, carried in its patch with the model's
+``weights_overrun`` bits, so that every ``STATUS`` read of the other runs
+compares bits 9 to 6 too:
+
+.. list-table:: Run of the ECO
+   :header-rows: 1
+   :widths: 40 60
+
+   * - plusargs
+     - content
+   * - ``+test=overrun +seed=10``
+     - a field end read and cleared in time, then one while ``weights_ready``
+       is still set; each ``STATUS`` bit cleared alone; field ends of one
+       channel back to back and of channels 1 to 3 interleaved; a write to
+       bits 15 to 10 that changes nothing; ``STATUS`` kept through a ring
+       reset; a clear of ``weights_ready`` and one of ``weights_overrun``
+       moved cycle by cycle over a field end; a core reset with nine
+       macroblocks in flight, after which ``STATUS`` reads 0 and the first
+       field ends set no overrun. ``WEIGHT`` is read before each clear.
+
 Other checks
 ------------
 
@@ -120,6 +140,22 @@ Other checks
      - a full V6 array on every supply pin shape of every partition, none off
        them, every M7 strap joined to M8, and the top's M9 pins on the bumps;
        a copy with the partitions moved 0.6 um must fail
+   * - ``make spare-cells``
+     - every spare of both levels in the layout of every stage from global
+       placement on, counted by role; a copy without one spare must fail
+   * - ``make overrun-test``
+     - the overrun run fails on the frozen sources and passes on the patched
+       copy
+   * - ``make overrun-netlist``
+     - the overrun run on the routed netlists, with the partitions' sources:
+       it fails on the base and passes on the ECO
+   * - ``make overrun-latency``, ``make overrun-flat-timing``,
+       ``make overrun-flat-ir``, ``make overrun-supply-grid``
+     - the latencies, flat timing, flat drop and supply landings of the top
+       with the ECO
+   * - ``make overrun-spares``
+     - the spares that the ECO takes and leaves, the masks that it changes
+       and the nets that it reroutes
 
 Timing sweeps
 -------------
@@ -146,7 +182,10 @@ Not yet tested
 
 When a ring write clears a ``STATUS`` bit in the cycle in which the core sets
 it, the bit must stay set. At the ports this cannot be told apart from a write
-one cycle later. ``test=weights`` therefore checks that a clear well before
+one cycle later. The same holds for ``weights_overrun``: ``test=overrun``
+requires its clear to give the same result as the ``weights_ready`` clear at
+each of four cycles around the field end, which rests on the write reaching
+the core at the same cycle in both accesses. ``test=weights`` therefore checks that a clear well before
 the field end leaves the bit set and one well after clears it, finds the cycle
 where the outcome changes, and checks that a write of the other bits never
 loses the bit in the cycles around it. A ``LAMBDA`` write during traffic is

@@ -9,7 +9,8 @@ ECO_SCRIPT := eco/overrun/eco.tcl
 ECO_SOURCES := design.json $(RTL) tb/boomslang_model.sv tb/boomslang_tb.sv
 
 .PHONY: eco-tree synth-overrun eco-cones overrun-test layout-overrun gds-overrun signoff-overrun \
-	overrun-netlist overrun-latency overrun-masks
+	overrun-netlist overrun-latency overrun-flat-timing \
+	overrun-flat-ir overrun-spares overrun-supply-grid eco-checks
 
 # Patched copy of the sources, and its design description
 $(ECO)/tree.inputs: FORCE
@@ -44,8 +45,11 @@ $(ECO)/synth.v: $(ECO)/synth.inputs
 synth-overrun: $(ECO)/synth.v
 
 # Registers whose fan-in changed between the frozen and the patched synthesis
-eco-cones: $(ECO)/synth.v $(TOP)/synth.v
-	scripts/eco_cones.py $(TOP)/synth.v $(ECO)/synth.v --lib "$(SLOW_LIBS)" | tee $(ECO)/cones.txt
+# The cones are compared by simulation and, where that finds no difference,
+# proved equal by an SMT solver.
+eco-cones: $(ECO)/synth.v $(TOP)/synth.v $(PARTITION)/synth.v
+	scripts/eco_cones.py $(TOP)/synth.v $(ECO)/synth.v $(foreach library,$(SLOW_LIBS),--lib $(library)) \
+		--black-box search_partition --ports $(PARTITION)/synth.v --report $(ECO)/cones.txt
 
 # The overrun case fails on the frozen sources and passes on the patched copy
 OVERRUN_CASE := +test=overrun +seed=10
@@ -102,3 +106,40 @@ overrun-netlist: $(ECO)/final.odb $(ECO)/tree.done
 # Both latencies on the ECO's routed netlist with the routed partitions
 overrun-latency: $(ECO)/final.odb
 	$(MAKE) --no-print-directory latency-netlist LATENCY_TOP_NETLIST=$(ECO)/final.v
+
+# Flat timing of the ECO'd top with its partitions, on extracted parasitics
+overrun-flat-timing:
+	FLAT_TOP_NAME=boomslang_overrun TIMER="$(check_timer)" SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
+		scripts/flat_timing.sh extracted
+
+# Flat static drop of the ECO'd top with its partitions
+OVERRUN_FLAT_IR_DIR := build/flat_ir_overrun
+
+overrun-flat-ir:
+	$(MAKE) --no-print-directory flat-ir FLAT_IR_DIR=$(OVERRUN_FLAT_IR_DIR) FLAT_IR_TOP_DEF=$(ECO)/final.def \
+		FLAT_IR_TOP_POWER=build/signoff/boomslang_overrun/power/instances.tsv
+
+# Spares that the ECO takes and leaves, the masks that it changes, and its
+# supply grid where the top joins the partitions
+overrun-spares: $(ECO)/final.odb
+	mkdir -p $(SPARE_DIR)
+	scripts/spare_cells.py --level boomslang_overrun $(TOP)/4_global_place.def $(TOP)/final.def $(ECO)/final.def \
+		| tee $(SPARE_DIR)/boomslang_overrun.log
+	@echo "overrun: masks changed: $$(cat $(ECO)/final.layers)"
+	@echo "overrun: $$(tail -n 1 $(ECO)/final.nets | sed 's/^# //')"
+
+overrun-supply-grid:
+	$(MAKE) --no-print-directory supply-grid CHECK_TOP_DEF=$(ECO)/final.def
+
+# Every own check of the ECO, on to the end after a failure
+ECO_CHECKS := eco-cones overrun-test overrun-netlist overrun-latency overrun-flat-timing overrun-flat-ir overrun-spares \
+	overrun-supply-grid
+
+eco-checks:
+	@failed=; \
+	for check in $(ECO_CHECKS); do \
+		echo "eco-checks: $$check"; \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "eco-checks: FAILED:$$failed"; exit 1; fi; \
+	echo "eco-checks: all $(words $(ECO_CHECKS)) passed"

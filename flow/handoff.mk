@@ -5,9 +5,11 @@ HANDOFF_WORK := build/handoff_work
 HANDOFF_PARTITION := $(HANDOFF)/search_partition
 HANDOFF_TOP := $(HANDOFF)/boomslang
 
-# Whole sign-off runs whose layouts are handed off
+# Whole sign-off runs whose layouts are handed off: the spared partition and
+# the top with its ECO
 PARTITION_RUN ?= build/signoff/search_partition
-TOP_RUN ?= build/signoff/boomslang
+TOP_RUN ?= build/signoff/boomslang_overrun
+HANDOFF_TOP_LAYOUT ?= $(ECO)
 
 # Outlines fixed at RTL freeze, width and height in um
 HANDOFF_TOP_SIZE := 408.780 212.220
@@ -19,7 +21,7 @@ HANDOFF_TYPICAL_CELL_LIBS := $(call cell_libs,LVT,TT) $(call cell_libs,SLVT,TT)
 HANDOFF_TOP_SS_LIBS := $(TOP_CELL_LIBS) $(HANDOFF_PARTITION)/search_partition_ss.lib
 HANDOFF_TOP_FF_LIBS := $(HANDOFF_FAST_CELL_LIBS) $(HANDOFF_PARTITION)/search_partition_ff.lib
 HANDOFF_TOP_TT_LIBS := $(HANDOFF_TYPICAL_CELL_LIBS) $(HANDOFF_PARTITION)/search_partition_tt.lib
-HANDOFF_TOP_ENV = LEVEL=boomslang VIEW_DIR=$(HANDOFF_WORK)/boomslang VIEW_INPUT=$(TOP)/final.odb \
+HANDOFF_TOP_ENV = LEVEL=boomslang VIEW_DIR=$(HANDOFF_WORK)/boomslang VIEW_INPUT=$(HANDOFF_TOP_LAYOUT)/final.odb \
 	SDC_FILE=constraints/boomslang_func.sdc
 
 .PHONY: handoff handoff-sources handoff-partition handoff-top handoff-timing handoff-power handoff-flat \
@@ -33,7 +35,7 @@ handoff-sources:
 	scripts/handoff_files.py sources $(PARTITION_RUN) $(PARTITION)/final.def $(PARTITION)/search_partition.gds \
 		$(foreach file,layout/final.v layout/final.def parasitics/SS.spef parasitics/FF.spef parasitics/TT.spef \
 			ir/VDD.log ir/VSS.log ir/VDD.voltage.csv ir/VSS.voltage.csv power/power.log,--copy $(PARTITION_RUN)/$(file))
-	scripts/handoff_files.py sources $(TOP_RUN) $(TOP)/final.def $(TOP)/boomslang.gds \
+	scripts/handoff_files.py sources $(TOP_RUN) $(HANDOFF_TOP_LAYOUT)/final.def $(HANDOFF_TOP_LAYOUT)/boomslang.gds \
 		$(TOP_VIEWS_DIR)/search_partition.lef $(TOP_VIEWS_DIR)/search_partition_ss.lib \
 		$(TOP_VIEWS_DIR)/search_partition_ff.lib $(TYPICAL_VIEW_DIR)/search_partition_tt.lib \
 		$(foreach file,layout/final.v layout/final.def parasitics/SS.spef parasitics/FF.spef parasitics/TT.spef \
@@ -66,7 +68,7 @@ handoff-top: handoff-partition
 		$(call layout,flow/views.tcl,$(HANDOFF_WORK)/boomslang/tt.log)
 	cp $(HANDOFF_WORK)/boomslang/boomslang.lef $(HANDOFF_WORK)/boomslang/boomslang_ss.lib \
 		$(HANDOFF_WORK)/boomslang/boomslang_ff.lib $(HANDOFF_WORK)/boomslang/boomslang_tt.lib $(HANDOFF_TOP)/
-	cp $(TOP)/boomslang.gds constraints/boomslang_func.sdc constraints/boomslang_shift.sdc $(HANDOFF_TOP)/
+	cp $(HANDOFF_TOP_LAYOUT)/boomslang.gds constraints/boomslang_func.sdc constraints/boomslang_shift.sdc $(HANDOFF_TOP)/
 	cp $(TOP_RUN)/layout/final.v $(HANDOFF_TOP)/boomslang.v
 	cp $(TOP_RUN)/parasitics/SS.spef $(HANDOFF_TOP)/boomslang_ss.spef
 	cp $(TOP_RUN)/parasitics/FF.spef $(HANDOFF_TOP)/boomslang_ff.spef
@@ -111,21 +113,21 @@ handoff-power: handoff-sources
 	$(call handoff_power,boomslang,$(TOP_RUN),2)
 
 # Copy the flat timing across both levels, once it has read these parasitics
-FLAT_REPORTS := build/checks/flat_extracted
+FLAT_REPORTS := build/checks/flat_extracted_boomslang_overrun
 
 handoff-flat: handoff-sources
 	@echo "handoff: flat timing from $(FLAT_REPORTS)"
 	for spef in $(PARTITION_RUN)/parasitics/SS.spef $(TOP_RUN)/parasitics/SS.spef; do \
-		test $(FLAT_REPORTS)/summary.txt -nt $$spef || { echo "handoff: FAIL  $(FLAT_REPORTS) is older than $$spef; run make flat-timing"; exit 1; }; \
+		test $(FLAT_REPORTS)/summary.txt -nt $$spef || { echo "handoff: FAIL  $(FLAT_REPORTS) is older than $$spef; run make overrun-flat-timing"; exit 1; }; \
 	done
 	mkdir -p $(HANDOFF)/flat_timing
 	cp $(FLAT_REPORTS)/*.rpt $(FLAT_REPORTS)/*.summary $(FLAT_REPORTS)/summary.txt $(HANDOFF)/flat_timing/
 	cat $(HANDOFF)/flat_timing/summary.txt
-	@echo "handoff: flat drop from $(FLAT_IR_DIR)"
-	test $(FLAT_IR_DIR)/flat_ir.rpt -nt $(TOP_RUN)/power/instances.tsv \
-		|| { echo "handoff: FAIL  $(FLAT_IR_DIR)/flat_ir.rpt is older than the top's power report; run make flat-ir"; exit 1; }
+	@echo "handoff: flat drop from $(OVERRUN_FLAT_IR_DIR)"
+	test $(OVERRUN_FLAT_IR_DIR)/flat_ir.rpt -nt $(TOP_RUN)/power/instances.tsv \
+		|| { echo "handoff: FAIL  $(OVERRUN_FLAT_IR_DIR)/flat_ir.rpt is older than the top's power report; run make overrun-flat-ir"; exit 1; }
 	mkdir -p $(HANDOFF)/flat_ir
-	cp $(FLAT_IR_DIR)/flat_ir.rpt $(HANDOFF)/flat_ir/
+	cp $(OVERRUN_FLAT_IR_DIR)/flat_ir.rpt $(HANDOFF)/flat_ir/
 
 # List every file with its size and checksum
 handoff-manifest: handoff-timing handoff-power handoff-flat
@@ -141,20 +143,27 @@ handoff-check: $(filter handoff,$(MAKECMDGOALS))
 	PARTITION_SIZE="$(HANDOFF_PARTITION_SIZE)" FEED_MAP=$(FEED_MAP) scripts/check_handoff.sh $(HANDOFF)
 	$(MAKE) --no-print-directory supply-grid
 
-# Rebuild every level to GDS, sign each off, then run the project's own checks
+# Rebuild every level to GDS and the ECO on the top, sign each off, then run
+# the project's own checks of the bases and of the ECO
 signoff: layout-partition
 	$(MAKE) signoff-partition
 	$(MAKE) check-feed-map
 	$(MAKE) layout-top
 	$(MAKE) signoff-top
+	$(MAKE) layout-overrun
+	$(MAKE) signoff-overrun
 	$(MAKE) checks
+	$(MAKE) eco-checks
 
-# Release runs of both levels, after make signoff; nothing may be open in them
+# Release runs of both bases and of the ECO, after make signoff; nothing may
+# be open in them
 release:
 	@failed=; \
 	signoff run signoff/search_partition.toml -D partition=$(PARTITION) --release \
 		--out build/signoff/search_partition_release || failed="$$failed search_partition"; \
 	signoff run signoff/boomslang.toml -D partition=$(PARTITION) -D top=$(TOP) --release \
 		--out build/signoff/boomslang_release || failed="$$failed boomslang"; \
+	signoff run signoff/boomslang_overrun.toml -D partition=$(PARTITION) -D top=$(TOP) -D eco=$(ECO) --release \
+		--out build/signoff/boomslang_overrun_release || failed="$$failed boomslang_overrun"; \
 	if [ -n "$$failed" ]; then echo "release: not released:$$failed"; exit 1; fi; \
-	echo "release: both levels released"
+	echo "release: both levels and the ECO released"

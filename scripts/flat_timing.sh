@@ -12,7 +12,8 @@ parasitics=${1:-extracted}
 timer=${TIMER:?TIMER is not set; run this through make flat-timing}
 : "${SLOW_LIBS:?SLOW_LIBS is not set}" "${FAST_LIBS:?FAST_LIBS is not set}"
 export PLATFORM_DIR=${PLATFORM_DIR:-build/platform/asap7}
-folder=build/checks/flat_$parasitics
+top_name=${FLAT_TOP_NAME:-boomslang}
+folder=build/checks/flat_$parasitics${FLAT_TOP_NAME:+_$FLAT_TOP_NAME}
 start=$SECONDS
 case $parasitics in
     extracted|estimated) ;;
@@ -27,6 +28,7 @@ mkdir -p "$folder"
 # Find a level's final netlist and SPEF of each corner
 # The sign-off run's copies are taken unless the layout is newer. In the
 # estimated mode a level without them is estimated from its last placed stage.
+# FLAT_TOP_NAME names another build of the top, such as an ECO's.
 find_level() {
     local name=$1 level_dir=build/$1 signoff_dir=build/signoff/$1
     netlist= slow_spef= fast_spef=
@@ -71,7 +73,7 @@ find_level() {
 }
 find_level search_partition
 partition_netlist=$netlist partition_slow=$slow_spef partition_fast=$fast_spef
-find_level boomslang
+find_level "$top_name"
 top_netlist=$netlist top_slow=$slow_spef top_fast=$fast_spef
 
 # Time each mode and corner in a session of its own, side by side
