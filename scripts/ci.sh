@@ -30,6 +30,11 @@ for level in search_partition boomslang; do
     step "function-$level" signoff run "signoff/$level.toml" --only lock,design,bench,coverage,mutants -j 8 --out "build/ci/signoff-$level"
 done
 
+# The ECO's patched copy of the sources, with its own bench run
+step eco-tree make eco-tree
+step function-boomslang_overrun signoff run signoff/boomslang_overrun.toml --only lock,design,bench -j 8 \
+    --out build/ci/signoff-boomslang_overrun
+
 step flow-partition make place-partition-ci
 step equivalence-partition make equivalence-partition
 step floorplan-check make check-floorplan
