@@ -346,9 +346,10 @@ holds the same 14 cells:
      - ``TIELOx1_ASAP7_75t_L``
      - 1
 
-A group is sized for a patch of a few registers and a few dozen gates: the
-first change planned for the top takes four flip-flops and about twenty-five
-gates, which two groups' flip-flops and four to six groups' gates cover. The
+A group is sized for a patch of a few registers and a few dozen gates. The
+first change to the top, the ``weights_overrun`` field, was planned at four
+flip-flops and about twenty-five gates, and took four flip-flops of two groups
+and 34 gates of eight, all within about 75 um of the register file. The
 cells are named ``spare_``\ *group*\ ``_``\ *role*\ ``_``\ *copy*, and the tie
 ``spare_``\ *group*\ ``_tie``.
 

@@ -10,7 +10,7 @@ ECO_SOURCES := design.json $(RTL) tb/boomslang_model.sv tb/boomslang_tb.sv
 
 .PHONY: eco-tree synth-overrun eco-cones overrun-test layout-overrun gds-overrun signoff-overrun \
 	overrun-netlist overrun-latency overrun-flat-timing \
-	overrun-flat-ir overrun-spares overrun-supply-grid eco-checks
+	overrun-flat-ir overrun-spares overrun-supply-grid eco-checks picture-overrun
 
 # Patched copy of the sources, and its design description
 $(ECO)/tree.inputs: FORCE
@@ -143,3 +143,10 @@ eco-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "eco-checks: FAILED:$$failed"; exit 1; fi; \
 	echo "eco-checks: all $(words $(ECO_CHECKS)) passed"
+
+# Layout picture of the top with its ECO, the one that the documents show
+$(ECO)/boomslang.png: $(ECO)/final.odb scripts/save_picture.tcl
+	PICTURE_DEF=$(ECO)/final.def PICTURE_FILE=$@ MACRO_LEFS=$(TOP_VIEWS_DIR)/search_partition.lef QT_QPA_PLATFORM=offscreen \
+		openroad -no_splash -exit -threads 1 -log $(ECO)/picture.log scripts/save_picture.tcl
+
+picture-overrun: $(ECO)/boomslang.png
