@@ -141,7 +141,7 @@ handoff-check: $(filter handoff,$(MAKECMDGOALS))
 	SLOW_CELL_LIBS="$(TOP_CELL_LIBS)" FAST_CELL_LIBS="$(HANDOFF_FAST_CELL_LIBS)" \
 	TYPICAL_CELL_LIBS="$(HANDOFF_TYPICAL_CELL_LIBS)" PARTITION_LIBS="$(SLOW_LIBS)" TOP_SIZE="$(HANDOFF_TOP_SIZE)" \
 	PARTITION_SIZE="$(HANDOFF_PARTITION_SIZE)" FEED_MAP=$(FEED_MAP) scripts/check_handoff.sh $(HANDOFF)
-	$(MAKE) --no-print-directory supply-grid
+	$(MAKE) --no-print-directory supply-grid CHECK_TOP_DEF=$(HANDOFF_TOP_LAYOUT)/final.def
 
 # Rebuild every level to GDS and the ECO on the top, sign each off, then run
 # the project's own checks of the bases and of the ECO
