@@ -210,6 +210,36 @@ timing at that stage unless the row says sign-off. Area is the die.
      - 
      - 0
      - 408.8 x 212.2 um
+   * - P8
+     - partition
+     - dfc4356
+     - sign-off (PASS, slack recorded), spare cells
+     - +172.5
+     - 0
+     - +3.0
+     - 2 tracks over reserve, none over capacity
+     - 0
+     - 99.0 x 92.3 um
+   * - T8
+     - top
+     - dfc4356
+     - sign-off (FAIL: record alone; figures recorded), spare cells
+     - +89.0
+     - 0
+     - +2.8
+     - 1,773 tracks over reserve, none over capacity
+     - 0
+     - 408.8 x 212.2 um
+   * - E1
+     - top, ECO
+     - 6d47d82
+     - sign-off of the ECO ``overrun`` (PASS, recorded)
+     - +89.0
+     - 0
+     - +2.8
+     - 
+     - 0
+     - 408.8 x 212.2 um
 
 Records
 -------
@@ -231,3 +261,5 @@ Records
 * P7: partition with its supply pins at the top's landings
 * T6, T7: top level on the partition's landing pins and the new bump map
 * F3, R2, H2: release 1.1 from a fresh clone
+* P8, T8: both levels rebuilt with spare cells
+* E1: the weights-overrun field as a metal-only ECO on the top

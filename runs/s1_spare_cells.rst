@@ -112,11 +112,16 @@ with the committed scripts.
      - 2 of 1,897
      - 16 of 2,273 to 2,275, one of 90
      - 16 of 2,289 to 2,292, one of 90
-   * - static drop, sign-off, VDD
-     - 0.66%
-     - 0.72%
-     - 0.55%
-     - 0.68%
+   * - static drop, sign-off, VDD and VSS
+     - 0.66%, 0.58%
+     - 0.72%, 0.50%
+     - 0.55%, 0.61%
+     - 0.57%, 0.68%
+   * - static drop, flat check, worst cell, VDD and VSS
+     - 
+     - 
+     - 1.08%, 1.00%
+     - 1.21%, 0.97%
    * - power on the workload (estimate)
      - 31.9 mW
      - 32.0 mW
