@@ -408,14 +408,14 @@ the flat one) and ``make placed-cells`` on the final layouts.
      - 13,293
      - 16,296
      - 122,640
-   * - placed standard cells, without taps, decaps and fillers
-     - 14,218
-     - 19,486
-     - 133,230
+   * - placed standard cells, without taps, decaps and fillers, with spares
+     - 14,231
+     - 20,187
+     - 134,035
    * - placed cells with taps, decaps and fillers
-     - 29,025
-     - 56,433
-     - 288,633
+     - 28,992
+     - 57,306
+     - 289,242
    * - SRAMs
      - 6
      - 0
@@ -426,18 +426,18 @@ units kept (49%): the pixel copies towards the lanes and 128 absolute difference
 8 bits. The accumulator with the adder trees (partial sums, row SADs and the
 accumulated SAD of each candidate) takes 3,038 (23%), the pixel alignment 1,676
 (13%), the local best 700, the write path 634, the packet table 599 and the
-search sequencer 110. Of the cells 3,770 are registers. Layout then adds
-1,126 hold buffers, 275 clock tree cells and 573 repair and port buffers, so
-the placed partition has 14,218 standard cells.
+search sequencer 110. Of the cells 3,770 are registers. Layout then adds 168
+spare cells, 995 hold buffers, 284 clock tree cells and 537 repair and port
+buffers, so the placed partition has 14,231 standard cells.
 
 At the top the weighted-prediction estimator takes 4,777 of 16,296 cells
 (29%): the luma sums of both banks, their adders and the shared divider. The
 recon steering takes 1,815, the result merge 1,578, the packet broadcast
 1,517, the eight local-best queues 1,775, the result queue 989, the packet
 queue 788, the register file 763, the two skid buffers 1,407 and the ring node
-323. Of the cells 6,325 are
-registers. Layout adds 1,505 hold buffers, 550 clock tree cells, 1,873 repair
-and port buffers and 137 tie cells.
+323. Of the cells 6,325 are registers. Layout adds 504 spare cells, 1,471
+hold buffers, 607 clock tree cells, 1,885 repair and port buffers and 137 tie
+cells.
 
 RTL freeze
 ----------
