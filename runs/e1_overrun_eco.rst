@@ -118,7 +118,11 @@ layouts of commit 6d47d82::
 The overrun case also fails on the routed base and passes on the routed
 ECO, and both latencies stay 4 and 8 cycles on the ECO's routed netlist
 (``make eco-checks``, 8 checks passing). No hold repair was needed: the new
-paths' hold margins at FF lie above the top's worst.
+paths' hold margins at FF lie above the top's worst. Run by hand in the
+working tree and not part of ``make signoff``, ``make scan-shift-top`` and
+``make x-after-reset`` also pass on the ECO's routed netlist
+(``CHECK_TOP_NETLIST`` and ``CHECK_SYNTH_NETLIST`` set to it): all 17 chains
+shift, and no control output is unknown after reset.
 
 Not checked: the patch's wires are held to the LEF's spacing, and the clock
 tree's own wires keep double spacing. Next to a clock wire a patch wire can
