@@ -638,12 +638,6 @@ Where the two domains meet on one register:
 
 * ``STATUS``: when the core sets a bit in the same cycle as a ring write clears
   it, the bit stays set. This holds for ``weights_overrun`` too.
-
-The ``weights_overrun`` field is made by a metal-only change of the routed
-top (the ECO ``overrun``). A top built without that change, the base, reads 0
-in ``STATUS[9:6]`` and ignores writes to those bits. Everything else is the
-same in both: the weight words on the result stream, the latencies and the
-throughput.
 * ``LAMBDA``\ *c*: the merge reads it when it starts a macroblock. A write
   takes effect for the macroblocks whose merge starts after it, and the four
   words of a macroblock always use one value.
@@ -651,6 +645,12 @@ throughput.
   between fields.
 * ``WEIGHT``: a read returns the old or the new value of a field end that
   occurs at the same time, never a mix of the two bytes.
+
+The ``weights_overrun`` field is made by a metal-only change of the routed
+top (the ECO ``overrun``). A top built without that change, the base, reads 0
+in ``STATUS[9:6]`` and ignores writes to those bits. Everything else is the
+same in both: the weight words on the result stream, the latencies and the
+throughput.
 
 Search partition ports
 ----------------------

@@ -240,6 +240,26 @@ timing at that stage unless the row says sign-off. Area is the die.
      - 
      - 0
      - 408.8 x 212.2 um
+   * - F4
+     - both, ECO
+     - 36cb48b
+     - ``make signoff`` from a fresh clone (three PASS, 20 own checks pass)
+     - +89.0
+     - 0
+     - +2.8
+     - 
+     - 0
+     - 408.8 x 212.2 um
+   * - R3
+     - both, ECO
+     - 36cb48b
+     - release runs (three PASS, released)
+     - +89.0
+     - 0
+     - +2.8
+     - 
+     - 0
+     - 408.8 x 212.2 um
 
 Records
 -------
@@ -263,3 +283,4 @@ Records
 * F3, R2, H2: release 1.1 from a fresh clone
 * P8, T8: both levels rebuilt with spare cells
 * E1: the weights-overrun field as a metal-only ECO on the top
+* F4, R3, H3: release 1.2 from a fresh clone
