@@ -2,15 +2,15 @@
 # The frozen sources stay as they are. The change is a patch that is applied to
 # a copy of the tree, and the ECO is a script on the routed top.
 
-ECO := build/boomslang_overrun
+ECO ?= build/boomslang_overrun
 ECO_TREE := $(ECO)/tree
 ECO_PATCH := eco/overrun/overrun.patch
 ECO_SCRIPT := eco/overrun/eco.tcl
 ECO_SOURCES := design.json $(RTL) tb/boomslang_model.sv tb/boomslang_tb.sv
 
 .PHONY: eco-tree synth-overrun eco-cones overrun-test layout-overrun gds-overrun signoff-overrun \
-	overrun-netlist overrun-latency overrun-flat-timing \
-	overrun-flat-ir overrun-spares overrun-supply-grid eco-checks picture-overrun
+	overrun-netlist overrun-latency overrun-flat-timing overrun-scan-shift overrun-x-after-reset \
+	overrun-flat-ir overrun-spares overrun-supply-grid eco-clock-spacing eco-checks picture-overrun
 
 # Patched copy of the sources, and its design description
 $(ECO)/tree.inputs: FORCE
@@ -109,8 +109,42 @@ overrun-latency: $(ECO)/final.odb
 
 # Flat timing of the ECO'd top with its partitions, on extracted parasitics
 overrun-flat-timing:
-	FLAT_TOP_NAME=boomslang_overrun TIMER="$(check_timer)" SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
+	FLAT_TOP_NAME=$(ECO:build/%=%) TIMER="$(check_timer)" SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
 		scripts/flat_timing.sh extracted
+
+# Scan shift through every chain of the ECO's routed netlist with the routed
+# partitions, and the control outputs after reset on the patched sources, the
+# patched synthesis and the ECO's routed netlist
+overrun-scan-shift: $(ECO)/final.odb
+	CHECKS_DIR=$(ECO)/checks SIMULATOR="$(check_simulator)" CELL_LIBS="$(CHECK_CELL_LIBS)" \
+		scripts/scan_shift.sh top $(ECO)/final.v "$(CHECK_PARTITION_NETLIST)"
+
+overrun-x-after-reset: $(ECO)/synth.v $(ECO)/final.odb $(ECO)/tree.done
+	CHECKS_DIR=$(ECO)/checks SIMULATOR="$(check_simulator)" scripts/x_after_reset.sh rtl $(ECO_TREE)/rtl
+	CHECKS_DIR=$(ECO)/checks SIMULATOR="$(check_simulator)" CELL_LIBS="$(CHECK_CELL_LIBS)" \
+		scripts/x_after_reset.sh netlist $(ECO)/synth.v $(ECO_TREE)/rtl
+	CHECKS_DIR=$(ECO)/checks/routed SIMULATOR="$(check_simulator)" CELL_LIBS="$(CHECK_CELL_LIBS)" \
+		scripts/x_after_reset.sh netlist $(ECO)/final.v $(ECO_TREE)/rtl
+
+# Patch wires against the clock tree's rule
+# Every patch wire must keep the clock rule's spacing from the clock wires
+# that carry it. The second run takes a copy of the ECO's DEF with one patch
+# segment moved beside a clock wire at the LEF's spacing, and must fail on
+# that segment alone.
+CLOCK_SPACING_DIR = $(ECO)/clock_spacing
+CLOCK_SPACING_CHECK = scripts/check_eco_clock_spacing.py --rerouted $(ECO)/final.nets --lef $(TECH_LEF)
+
+eco-clock-spacing: $(ECO)/final.odb
+	mkdir -p $(CLOCK_SPACING_DIR)
+	$(CLOCK_SPACING_CHECK) $(ECO)/final.def | tee $(CLOCK_SPACING_DIR)/check.log
+	$(CLOCK_SPACING_CHECK) $(ECO)/final.def --plant $(CLOCK_SPACING_DIR)/moved.def > $(CLOCK_SPACING_DIR)/plant.log
+	if $(CLOCK_SPACING_CHECK) $(CLOCK_SPACING_DIR)/moved.def > $(CLOCK_SPACING_DIR)/moved.log; then \
+		echo "eco-clock-spacing: FAIL the copy with a moved segment passed, see $(CLOCK_SPACING_DIR)/moved.log"; exit 1; fi
+	sed -n 's/^eco-clock-spacing: expect: //p' $(CLOCK_SPACING_DIR)/plant.log > $(CLOCK_SPACING_DIR)/expected.txt
+	sed -n 's/^eco-clock-spacing: \(CLOSE .*\)/\1/p' $(CLOCK_SPACING_DIR)/moved.log > $(CLOCK_SPACING_DIR)/found.txt
+	test -s $(CLOCK_SPACING_DIR)/expected.txt && cmp -s $(CLOCK_SPACING_DIR)/expected.txt $(CLOCK_SPACING_DIR)/found.txt || \
+		{ echo "eco-clock-spacing: FAIL the copy did not fail on the moved segment alone, see $(CLOCK_SPACING_DIR)"; exit 1; }
+	@echo "eco-clock-spacing: the copy with a moved segment fails on it alone: $$(cat $(CLOCK_SPACING_DIR)/found.txt)"
 
 # Flat static drop of the ECO'd top with its partitions
 OVERRUN_FLAT_IR_DIR := build/flat_ir_overrun
@@ -133,7 +167,7 @@ overrun-supply-grid:
 
 # Every own check of the ECO, on to the end after a failure
 ECO_CHECKS := eco-cones overrun-test overrun-netlist overrun-latency overrun-flat-timing overrun-flat-ir overrun-spares \
-	overrun-supply-grid
+	overrun-supply-grid eco-clock-spacing overrun-scan-shift overrun-x-after-reset
 
 eco-checks:
 	@failed=; \

@@ -151,13 +151,22 @@ proc release_net {name} {
     return $net
 }
 
-# Hold the nets that the ECO left alone
+# Hold the nets that the ECO left alone, less the clock tree's
+# A held net loses its non-default rule, and the router would keep only the
+# LEF's spacing from it, half the clock rule's. The nets that carry a rule,
+# the clock tree's, stay routed nets instead, so that the router keeps their
+# rule's spacing from the patch. The router may then move them to make way,
+# and the wiring comparison fails the stage if it did.
+set ruled_nets 0
 foreach net [$block getNets] {
-    if {![$net isSpecial] && $net ni $changed_nets} {
+    if {[$net isSpecial] || $net in $changed_nets} continue
+    if {[$net getNonDefaultRule] eq "NULL"} {
         hold_net $net
+    } else {
+        incr ruled_nets
     }
 }
-puts "metal_eco: [dict size $held_nets] nets held"
+puts "metal_eco: [dict size $held_nets] nets held, $ruled_nets with a non-default rule left routed"
 
 # Route the changed nets on the patch layers
 # The route spans the level's layers, since a kept wire above the patch layers

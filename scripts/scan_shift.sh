@@ -14,14 +14,14 @@ start=$SECONDS
 
 case $level in
     partition)
-        folder=build/checks/scan_partition
+        folder=${CHECKS_DIR:-build/checks}/scan_partition
         netlists=("$netlist")
         trace=(--top search_partition --chains 2)
         defines=()
         ;;
     top)
         partition_netlist=${3:?no partition netlist given}
-        folder=build/checks/scan_top
+        folder=${CHECKS_DIR:-build/checks}/scan_top
         netlists=("$partition_netlist" "$netlist")
         trace=(--top boomslang --chains 17 --block search_partition "$partition_netlist" 2)
         defines=(+define+TOP_LEVEL)

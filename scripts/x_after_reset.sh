@@ -28,7 +28,7 @@ case $mode in
         exit 1
         ;;
 esac
-folder=build/checks/x_after_reset_$mode
+folder=${CHECKS_DIR:-build/checks}/x_after_reset_$mode
 rm -rf "$folder"
 mkdir -p "$folder"
 sources=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design" \
