@@ -18,12 +18,15 @@ set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violat
 if {![info exists eco_hold_margin]} {
     set eco_hold_margin 0
 }
-if {$setup_worst < 0 || $hold_worst < $eco_hold_margin || $limits > 0} {
+if {![info exists eco_setup_margin]} {
+    set eco_setup_margin 0
+}
+if {$setup_worst < $eco_setup_margin || $hold_worst < $eco_hold_margin || $limits > 0} {
     puts [format "eco: repairing setup %.1f ps, hold %.1f ps, %d limit violations" $setup_worst $hold_worst $limits]
     remove_fillers
     global_route -start_incremental
     repair_design
-    repair_timing -setup -setup_margin 0
+    repair_timing -setup -setup_margin $eco_setup_margin
     repair_timing -hold -hold_margin $eco_hold_margin
     detailed_placement
     global_route -end_incremental

@@ -109,6 +109,17 @@ if {$free_width < $north_width} {
 set core_width [snap_up [expr {$free_width + 2 * $column_width}] $site_width]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
+
+# Keep the outline fixed at RTL freeze
+# A netlist synthesized for another period is a few sites wider or narrower at
+# the same utilization, while the top's floorplan and bumps need this outline.
+lassign $fixed_outline fixed_width fixed_height
+if {abs($die_height - $fixed_height) > 1e-6} {
+    stage_fail [format "the macro columns give a die %.3f um high, the fixed outline %.3f um" $die_height $fixed_height]
+}
+puts [format "floorplan: the utilization asks for a die %.3f um wide, the fixed outline is %.3f um" $die_width $fixed_width]
+set die_width $fixed_width
+set core_width [expr {$die_width - 2 * $core_margin}]
 puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width $core_height]
 
 # Make the die, rows and tracks

@@ -106,7 +106,7 @@ proc drive_scan_output {name net} {
 }
 
 # Find the scan input, partition pin or port that a chain net reaches,
-# directly or through buffers and inverter pairs
+# directly or through buffers and inverter pairs, repair's clock inverters too
 proc scan_sink {net} {
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
@@ -123,7 +123,7 @@ proc scan_sink {net} {
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
             set found [scan_sink [[$inst findITerm Y] getNet]]
             if {$found ne ""} {
                 return $found
@@ -276,7 +276,7 @@ proc order_chains_along_tree {poor_end} {
     # Remove buffers and inverters left driving nothing, but the spares
     set removed 0
     foreach inst [$::block getInsts] {
-        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
+        if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
         set output [[$inst findITerm Y] getNet]
         if {$output eq "NULL" || ([llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0)} {
             if {$output ne "NULL"} {

@@ -138,3 +138,8 @@ foreach flavour {L SL} {
     }
 }
 set physical_cells {TAPCELL* DECAP* FILLER*}
+
+# Settings of a speed grade, which replace the ones above
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+    source flow/$::env(LEVEL)/grade$::env(GRADE).tcl
+}

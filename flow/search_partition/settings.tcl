@@ -12,6 +12,9 @@ set floorplan_utilization 0.52
 set core_margin 1.08
 set macro_halo 2.0
 
+# Outline fixed at RTL freeze, width and height in um
+set fixed_outline {99.036 92.340}
+
 # Window banks in the edge columns, south to north, each entry a master and an
 # instance path pattern. The west column is mirrored so that its pins face the
 # centre.
@@ -142,3 +145,8 @@ foreach flavour {L SL} {
     }
 }
 set physical_cells {TAPCELL* DECAP* FILLER*}
+
+# Settings of a speed grade, which replace the ones above
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+    source flow/$::env(LEVEL)/grade$::env(GRADE).tcl
+}
