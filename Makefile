@@ -41,10 +41,26 @@ SYNTH_DONT_USE := $(LAYOUT_DONT_USE) SDF*_ASAP7*
 
 export PLATFORM_DIR SLOW_LIBS TECH_LEF CELL_LEFS MACRO_LEFS
 
-RTL := $(sort $(wildcard rtl/*.sv))
-PARTITION_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/search_partition.json"))["files"]))')
-PARTITION ?= build/search_partition
-TOP ?= build/boomslang
+# Speed grade
+# The 1.1 GHz base has no suffix. With GRADE=_1250mhz the same targets build
+# the 1.25 GHz grade of both levels, from the grade's copy of the sources and
+# its own constraints, in folders and sign-off runs of that suffix.
+GRADE ?=
+PARTITION_NAME := search_partition$(GRADE)
+TOP_NAME := boomslang$(GRADE)
+PARTITION ?= build/$(PARTITION_NAME)
+TOP ?= build/$(TOP_NAME)
+GRADE_TREE := build/boomslang$(GRADE)/tree
+SOURCE_DIR ?= $(if $(GRADE),$(GRADE_TREE)/rtl,rtl)
+PARTITION_FUNC_SDC := constraints/$(PARTITION_NAME)_func.sdc
+PARTITION_SHIFT_SDC := constraints/$(PARTITION_NAME)_shift.sdc
+TOP_FUNC_SDC := constraints/$(TOP_NAME)_func.sdc
+TOP_SHIFT_SDC := constraints/$(TOP_NAME)_shift.sdc
+export GRADE
+
+RTL := $(sort $(wildcard $(SOURCE_DIR)/*.sv))
+PARTITION_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/search_partition.json"))["files"]))' \
+	| sed 's#\brtl/#$(SOURCE_DIR)/#g')
 
 .PHONY: all platform synth-partition synth-top floorplan scan power global-place place \
 	cts global-route route eco final gds partition-views layout-partition signoff-partition timing-partition \
@@ -66,13 +82,13 @@ platform: $(PLATFORM_STAMP)
 
 $(PARTITION)/synth.inputs: FORCE | $(PLATFORM_STAMP)
 	@STAMP_SETTINGS="$(SYNTH_DONT_USE)" scripts/stamp_inputs.sh $@ \
-		$(PARTITION_RTL) constraints/search_partition_func.sdc tools/synth.tcl $(SLOW_LIBS)
+		$(PARTITION_RTL) $(PARTITION_FUNC_SDC) tools/synth.tcl $(SLOW_LIBS)
 
 $(PARTITION)/synth.v: $(PARTITION)/synth.inputs
 	@echo "synth-partition: synthesizing search_partition"
 	start=$$(date +%s); SYNTH_TOP=search_partition SYNTH_OUT=$(@D) SYNTH_THREADS=$(THREADS) SYNTH_LIBS="$(SLOW_LIBS)" \
-	SYNTH_RTL_DIR=rtl SYNTH_SOURCES=rtl/search_partition.sv SYNTH_BLACKBOXES= SYNTH_RESETS=rst_n SYNTH_SDC=constraints/search_partition_func.sdc \
-	DONT_USE_CELLS="$(SYNTH_DONT_USE)" \
+	SYNTH_RTL_DIR=$(SOURCE_DIR) SYNTH_SOURCES=$(SOURCE_DIR)/search_partition.sv SYNTH_BLACKBOXES= SYNTH_RESETS=rst_n \
+	SYNTH_SDC=$(PARTITION_FUNC_SDC) DONT_USE_CELLS="$(SYNTH_DONT_USE)" \
 		$(call synthesize,$(@D)) 2>&1 | tee $(@D)/synth.log; \
 		echo "synth-partition: took $$(( $$(date +%s) - start )) s"
 	scripts/count_cells.py $@ $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) | tee $(@D)/synth_cells.txt
@@ -81,15 +97,15 @@ synth-partition: $(PARTITION)/synth.v
 
 $(TOP)/synth.inputs: FORCE | $(PLATFORM_STAMP)
 	@STAMP_SETTINGS="$(SYNTH_DONT_USE)" scripts/stamp_inputs.sh $@ \
-		$(RTL) constraints/boomslang_func.sdc tools/synth.tcl $(SLOW_LIBS)
+		$(RTL) $(TOP_FUNC_SDC) tools/synth.tcl $(SLOW_LIBS)
 
 # The partitions stay black boxes here; they are hardened on their own.
 $(TOP)/synth.v: $(TOP)/synth.inputs
 	@echo "synth-top: synthesizing boomslang"
 	start=$$(date +%s); SYNTH_TOP=boomslang SYNTH_OUT=$(@D) SYNTH_THREADS=$(THREADS) SYNTH_LIBS="$(SLOW_LIBS)" \
-	SYNTH_RTL_DIR=rtl SYNTH_SOURCES="rtl/boomslang.sv rtl/search_partition.sv" SYNTH_BLACKBOXES=search_partition \
-	SYNTH_RESETS="core_rst_n ring_rst_n" \
-	SYNTH_SDC=constraints/boomslang_func.sdc DONT_USE_CELLS="$(SYNTH_DONT_USE)" \
+	SYNTH_RTL_DIR=$(SOURCE_DIR) SYNTH_SOURCES="$(SOURCE_DIR)/boomslang.sv $(SOURCE_DIR)/search_partition.sv" \
+	SYNTH_BLACKBOXES=search_partition SYNTH_RESETS="core_rst_n ring_rst_n" \
+	SYNTH_SDC=$(TOP_FUNC_SDC) DONT_USE_CELLS="$(SYNTH_DONT_USE)" \
 		$(call synthesize,$(@D)) 2>&1 | tee $(@D)/synth.log; \
 		echo "synth-top: took $$(( $$(date +%s) - start )) s"
 	scripts/count_cells.py $@ $(foreach lef,$(CELL_LEFS),--lef $(lef)) --block search_partition | tee $(@D)/synth_cells.txt
@@ -118,17 +134,17 @@ size-breakdown: | $(PLATFORM_STAMP)
 
 # Placed cells of both final layouts by class
 placed-cells: $(PARTITION)/final.odb $(TOP)/final.odb
-	scripts/placed_cells.py --partition $(PARTITION)/final.def --top $(TOP)/final.def | tee build/placed_cells.txt
+	scripts/placed_cells.py --partition $(PARTITION)/final.def --top $(TOP)/final.def | tee build/placed_cells$(GRADE).txt
 
 # Partition layout
 # Each stage reads the database of the one before and writes its own, with a
 # DEF for the open tools and a netlist. A stage is redone when the hash of its
 # inputs changes.
 
-LAYOUT_ENV = LEVEL=search_partition RESULTS_DIR=$(PARTITION) SDC_FILE=constraints/search_partition_func.sdc \
+LAYOUT_ENV = LEVEL=search_partition RESULTS_DIR=$(PARTITION) SDC_FILE=$(PARTITION_FUNC_SDC) \
 	DONT_USE_CELLS="$(LAYOUT_DONT_USE)" FAST_LIBS="$(FAST_LIBS)" LAYOUT_HOOK=$(PARTITION_LAYOUT_HOOK)
-FLOW_COMMON := flow/load.tcl flow/search_partition/settings.tcl flow/scan_chains.tcl flow/supply_pins.tcl flow/spare_cells.tcl $(LAYOUT_HOOK_FILES) \
-	constraints/search_partition_func.sdc
+FLOW_COMMON := flow/load.tcl flow/search_partition/settings.tcl $(wildcard flow/search_partition/grade$(GRADE).tcl) flow/scan_chains.tcl flow/supply_pins.tcl flow/spare_cells.tcl $(LAYOUT_HOOK_FILES) \
+	$(PARTITION_FUNC_SDC)
 
 # $(1): stage, $(2): script, $(3): input file
 define layout_stage
@@ -175,7 +191,7 @@ gds: $(PARTITION)/search_partition.gds
 # Views for the top level, each corner in a session of its own
 PARTITION_VIEWS := $(PARTITION)/views
 VIEW_ENV = LEVEL=search_partition VIEW_DIR=$(PARTITION_VIEWS) VIEW_INPUT=$(PARTITION)/final.odb \
-	VIEW_SPEF=$(PARTITION)/final.spef SDC_FILE=constraints/search_partition_func.sdc
+	VIEW_SPEF=$(PARTITION)/final.spef SDC_FILE=$(PARTITION_FUNC_SDC)
 
 $(PARTITION_VIEWS)/search_partition_ss.lib $(PARTITION_VIEWS)/search_partition.lef &: $(PARTITION)/final.odb flow/views.tcl
 	@mkdir -p $(PARTITION_VIEWS)
@@ -199,10 +215,11 @@ layout-partition: gds partition-views
 
 # Sign-off of the partition, whole or its timing alone between layouts
 signoff-partition: layout-partition
-	signoff run signoff/search_partition.toml -D partition=$(PARTITION) --out build/signoff/search_partition
+	signoff run signoff/$(PARTITION_NAME).toml -D partition=$(PARTITION) --out build/signoff/$(PARTITION_NAME)
 
 timing-partition: $(PARTITION)/final.odb
-	signoff run signoff/search_partition.toml -D partition=$(PARTITION) --only slack,electrical,clocks --out build/signoff/sp_timing
+	signoff run signoff/$(PARTITION_NAME).toml -D partition=$(PARTITION) --only slack,electrical,clocks \
+		--out build/signoff/$(PARTITION_NAME)_timing
 
 # Floorplan and scan targets: utilization at the floorplan, the rest placed
 CHECK = LEVEL=search_partition openroad -no_splash -exit -threads 1
@@ -247,10 +264,10 @@ equivalence-partition: $(PARTITION)/equivalence.done
 place-partition-ci: global-place
 
 early-partition: $(PARTITION)/4_global_place.odb
-	signoff run signoff/search_partition.toml -D partition=$(PARTITION) --early $(PARTITION)/4_global_place.def
+	signoff run signoff/$(PARTITION_NAME).toml -D partition=$(PARTITION) --early $(PARTITION)/4_global_place.def
 
 early-top: $(TOP)/synth.v
-	signoff run signoff/boomslang.toml -D partition=$(PARTITION) -D top=$(TOP) --early $(TOP)/synth.v
+	signoff run signoff/$(TOP_NAME).toml -D partition=$(PARTITION) -D top=$(TOP) --early $(TOP)/synth.v
 
 ci:
 	scripts/ci.sh
@@ -269,6 +286,9 @@ include scripts/checks.mk
 
 # Metal-only ECO of the top on its routed base
 include eco/rules.mk
+
+# The 1.25 GHz grade of both levels
+include flow/grade.mk
 
 # Hand-off views and the whole sign-off
 include flow/handoff.mk

@@ -1,15 +1,15 @@
 # Hand-off views and the whole sign-off
 
-HANDOFF := build/handoff
-HANDOFF_WORK := build/handoff_work
+HANDOFF := build/handoff$(GRADE)
+HANDOFF_WORK := build/handoff_work$(GRADE)
 HANDOFF_PARTITION := $(HANDOFF)/search_partition
 HANDOFF_TOP := $(HANDOFF)/boomslang
 
 # Whole sign-off runs whose layouts are handed off: the spared partition and
-# the top with its ECO
-PARTITION_RUN ?= build/signoff/search_partition
-TOP_RUN ?= build/signoff/boomslang_overrun
-HANDOFF_TOP_LAYOUT ?= $(ECO)
+# the top with its ECO, or the grade's partition and top
+PARTITION_RUN ?= build/signoff/$(PARTITION_NAME)
+TOP_RUN ?= $(if $(GRADE),build/signoff/$(TOP_NAME),build/signoff/boomslang_overrun)
+HANDOFF_TOP_LAYOUT ?= $(if $(GRADE),$(TOP),$(ECO))
 
 # Outlines fixed at RTL freeze, width and height in um
 HANDOFF_TOP_SIZE := 408.780 212.220
@@ -22,10 +22,10 @@ HANDOFF_TOP_SS_LIBS := $(TOP_CELL_LIBS) $(HANDOFF_PARTITION)/search_partition_ss
 HANDOFF_TOP_FF_LIBS := $(HANDOFF_FAST_CELL_LIBS) $(HANDOFF_PARTITION)/search_partition_ff.lib
 HANDOFF_TOP_TT_LIBS := $(HANDOFF_TYPICAL_CELL_LIBS) $(HANDOFF_PARTITION)/search_partition_tt.lib
 HANDOFF_TOP_ENV = LEVEL=boomslang VIEW_DIR=$(HANDOFF_WORK)/boomslang VIEW_INPUT=$(HANDOFF_TOP_LAYOUT)/final.odb \
-	SDC_FILE=constraints/boomslang_func.sdc
+	SDC_FILE=$(TOP_FUNC_SDC)
 
 .PHONY: handoff handoff-sources handoff-partition handoff-top handoff-timing handoff-power handoff-flat \
-	handoff-manifest handoff-check signoff release
+	handoff-manifest handoff-check signoff signoff-levels release release-levels
 
 # Hand off only what the sign-off runs judged
 # The layout targets are no prerequisites here: a layout that they rebuilt
@@ -50,8 +50,9 @@ handoff-partition: handoff-sources
 	@echo "handoff: search_partition"
 	cp $(PARTITION)/search_partition.gds $(TOP_VIEWS_DIR)/search_partition.lef \
 		$(TOP_VIEWS_DIR)/search_partition_ss.lib $(TOP_VIEWS_DIR)/search_partition_ff.lib \
-		$(TYPICAL_VIEW_DIR)/search_partition_tt.lib constraints/search_partition_func.sdc \
-		constraints/search_partition_shift.sdc $(HANDOFF_PARTITION)/
+		$(TYPICAL_VIEW_DIR)/search_partition_tt.lib $(HANDOFF_PARTITION)/
+	cp $(PARTITION_FUNC_SDC) $(HANDOFF_PARTITION)/search_partition_func.sdc
+	cp $(PARTITION_SHIFT_SDC) $(HANDOFF_PARTITION)/search_partition_shift.sdc
 	cp $(PARTITION_RUN)/layout/final.v $(HANDOFF_PARTITION)/search_partition.v
 	cp $(PARTITION_RUN)/parasitics/SS.spef $(HANDOFF_PARTITION)/search_partition_ss.spef
 	cp $(PARTITION_RUN)/parasitics/FF.spef $(HANDOFF_PARTITION)/search_partition_ff.spef
@@ -68,7 +69,9 @@ handoff-top: handoff-partition
 		$(call layout,flow/views.tcl,$(HANDOFF_WORK)/boomslang/tt.log)
 	cp $(HANDOFF_WORK)/boomslang/boomslang.lef $(HANDOFF_WORK)/boomslang/boomslang_ss.lib \
 		$(HANDOFF_WORK)/boomslang/boomslang_ff.lib $(HANDOFF_WORK)/boomslang/boomslang_tt.lib $(HANDOFF_TOP)/
-	cp $(HANDOFF_TOP_LAYOUT)/boomslang.gds constraints/boomslang_func.sdc constraints/boomslang_shift.sdc $(HANDOFF_TOP)/
+	cp $(HANDOFF_TOP_LAYOUT)/boomslang.gds $(HANDOFF_TOP)/
+	cp $(TOP_FUNC_SDC) $(HANDOFF_TOP)/boomslang_func.sdc
+	cp $(TOP_SHIFT_SDC) $(HANDOFF_TOP)/boomslang_shift.sdc
 	cp $(TOP_RUN)/layout/final.v $(HANDOFF_TOP)/boomslang.v
 	cp $(TOP_RUN)/parasitics/SS.spef $(HANDOFF_TOP)/boomslang_ss.spef
 	cp $(TOP_RUN)/parasitics/FF.spef $(HANDOFF_TOP)/boomslang_ff.spef
@@ -84,7 +87,7 @@ handoff-timing-$(1)-$(2)-$(3): handoff-top
 	@echo "handoff: timing $(1) in $(2) at $(3)"
 	mkdir -p $(HANDOFF)/$(1)/timing
 	LEVEL=$(1) TIMING_MODE=$(2) TIMING_CORNER=$(3) TIMING_DIR=$(HANDOFF)/$(1)/timing TIMING_LIBS="$(4)" \
-	TIMING_NETLIST=$(HANDOFF)/$(1)/$(1).v TIMING_SPEF=$(HANDOFF)/$(1)/$(1)_$(3).spef TIMING_SDC=constraints/$(1)_$(2).sdc \
+	TIMING_NETLIST=$(HANDOFF)/$(1)/$(1).v TIMING_SPEF=$(HANDOFF)/$(1)/$(1)_$(3).spef TIMING_SDC=constraints/$(1)$(GRADE)_$(2).sdc \
 		timeout 1800 $(check_timer) -log $(HANDOFF_WORK)/timing_$(1)_$(2)_$(3).log scripts/handoff_timing.tcl > /dev/null \
 		|| { grep '^handoff-timing: ' $(HANDOFF_WORK)/timing_$(1)_$(2)_$(3).log; exit 1; }
 	cat $(HANDOFF)/$(1)/timing/$(2)_$(3).summary
@@ -113,27 +116,32 @@ handoff-power: handoff-sources
 	$(call handoff_power,boomslang,$(TOP_RUN),2)
 
 # Copy the flat timing across both levels, once it has read these parasitics
-FLAT_REPORTS := build/checks/flat_extracted_boomslang_overrun
+FLAT_REPORTS := $(if $(GRADE),$(CHECKS_DIR)/flat_extracted_$(TOP_NAME),build/checks/flat_extracted_boomslang_overrun)
+HANDOFF_FLAT_IR_DIR = $(if $(GRADE),$(FLAT_IR_DIR),$(OVERRUN_FLAT_IR_DIR))
+HANDOFF_FLAT_TIMING := $(if $(GRADE),flat-timing,overrun-flat-timing)
+HANDOFF_FLAT_IR := $(if $(GRADE),flat-ir,overrun-flat-ir)
 
 handoff-flat: handoff-sources
 	@echo "handoff: flat timing from $(FLAT_REPORTS)"
 	for spef in $(PARTITION_RUN)/parasitics/SS.spef $(TOP_RUN)/parasitics/SS.spef; do \
-		test $(FLAT_REPORTS)/summary.txt -nt $$spef || { echo "handoff: FAIL  $(FLAT_REPORTS) is older than $$spef; run make overrun-flat-timing"; exit 1; }; \
+		test $(FLAT_REPORTS)/summary.txt -nt $$spef || { echo "handoff: FAIL  $(FLAT_REPORTS) is older than $$spef; run make $(HANDOFF_FLAT_TIMING)"; exit 1; }; \
 	done
 	mkdir -p $(HANDOFF)/flat_timing
 	cp $(FLAT_REPORTS)/*.rpt $(FLAT_REPORTS)/*.summary $(FLAT_REPORTS)/summary.txt $(HANDOFF)/flat_timing/
 	cat $(HANDOFF)/flat_timing/summary.txt
-	@echo "handoff: flat drop from $(OVERRUN_FLAT_IR_DIR)"
-	test $(OVERRUN_FLAT_IR_DIR)/flat_ir.rpt -nt $(TOP_RUN)/power/instances.tsv \
-		|| { echo "handoff: FAIL  $(OVERRUN_FLAT_IR_DIR)/flat_ir.rpt is older than the top's power report; run make overrun-flat-ir"; exit 1; }
+	@echo "handoff: flat drop from $(HANDOFF_FLAT_IR_DIR)"
+	test $(HANDOFF_FLAT_IR_DIR)/flat_ir.rpt -nt $(TOP_RUN)/power/instances.tsv \
+		|| { echo "handoff: FAIL  $(HANDOFF_FLAT_IR_DIR)/flat_ir.rpt is older than the top's power report; run make $(HANDOFF_FLAT_IR)"; exit 1; }
 	mkdir -p $(HANDOFF)/flat_ir
-	cp $(OVERRUN_FLAT_IR_DIR)/flat_ir.rpt $(HANDOFF)/flat_ir/
+	cp $(HANDOFF_FLAT_IR_DIR)/flat_ir.rpt $(HANDOFF)/flat_ir/
 
 # List every file with its size and checksum
 handoff-manifest: handoff-timing handoff-power handoff-flat
 	scripts/handoff_files.py manifest $(HANDOFF)
 
+# The base's hand-off also writes the grade's, in its own folder
 handoff: handoff-manifest
+	$(if $(GRADE),,$(MAKE) --no-print-directory grade-handoff)
 
 # Load the views as the integration will, and compare the manifest
 # Asked together with handoff, the check waits for it; alone it checks what stands.
@@ -142,28 +150,39 @@ handoff-check: $(filter handoff,$(MAKECMDGOALS))
 	TYPICAL_CELL_LIBS="$(HANDOFF_TYPICAL_CELL_LIBS)" PARTITION_LIBS="$(SLOW_LIBS)" TOP_SIZE="$(HANDOFF_TOP_SIZE)" \
 	PARTITION_SIZE="$(HANDOFF_PARTITION_SIZE)" FEED_MAP=$(FEED_MAP) scripts/check_handoff.sh $(HANDOFF)
 	$(MAKE) --no-print-directory supply-grid CHECK_TOP_DEF=$(HANDOFF_TOP_LAYOUT)/final.def
+	$(if $(GRADE),,$(MAKE) --no-print-directory grade-handoff-check)
 
 # Rebuild every level to GDS and the ECO on the top, sign each off, then run
-# the project's own checks of the bases and of the ECO
-signoff: layout-partition
+# the project's own checks of the bases and of the ECO; the 1.25 GHz grade's
+# levels are built and judged beside them, in their own folders
+signoff: platform
+	$(MAKE) --no-print-directory -j2 signoff-levels grade-signoff-levels
+
+# The levels of one grade in turn, and the ECO on the base's top
+signoff-levels: layout-partition
 	$(MAKE) signoff-partition
 	$(MAKE) check-feed-map
 	$(MAKE) layout-top
 	$(MAKE) signoff-top
-	$(MAKE) layout-overrun
-	$(MAKE) signoff-overrun
+	$(if $(GRADE),,$(MAKE) layout-overrun)
+	$(if $(GRADE),,$(MAKE) signoff-overrun)
 	$(MAKE) checks
-	$(MAKE) eco-checks
+	$(if $(GRADE),,$(MAKE) eco-checks)
 
-# Release runs of both bases and of the ECO, after make signoff; nothing may
-# be open in them
+# Release runs of both bases, the ECO and both levels of the grade, after make
+# signoff; nothing may be open in them
 release:
+	$(MAKE) --no-print-directory -j2 release-levels grade-release-levels
+
+release-levels:
 	@failed=; \
-	signoff run signoff/search_partition.toml -D partition=$(PARTITION) --release \
-		--out build/signoff/search_partition_release || failed="$$failed search_partition"; \
-	signoff run signoff/boomslang.toml -D partition=$(PARTITION) -D top=$(TOP) --release \
-		--out build/signoff/boomslang_release || failed="$$failed boomslang"; \
-	signoff run signoff/boomslang_overrun.toml -D partition=$(PARTITION) -D top=$(TOP) -D eco=$(ECO) --release \
-		--out build/signoff/boomslang_overrun_release || failed="$$failed boomslang_overrun"; \
+	signoff run signoff/$(PARTITION_NAME).toml -D partition=$(PARTITION) --release \
+		--out build/signoff/$(PARTITION_NAME)_release || failed="$$failed $(PARTITION_NAME)"; \
+	signoff run signoff/$(TOP_NAME).toml -D partition=$(PARTITION) -D top=$(TOP) --release \
+		--out build/signoff/$(TOP_NAME)_release || failed="$$failed $(TOP_NAME)"; \
+	if [ -z "$(GRADE)" ]; then \
+		signoff run signoff/boomslang_overrun.toml -D partition=$(PARTITION) -D top=$(TOP) -D eco=$(ECO) --release \
+			--out build/signoff/boomslang_overrun_release || failed="$$failed boomslang_overrun"; \
+	fi; \
 	if [ -n "$$failed" ]; then echo "release: not released:$$failed"; exit 1; fi; \
-	echo "release: both levels and the ECO released"
+	echo "release: $(PARTITION_NAME), $(TOP_NAME)$(if $(GRADE),, and boomslang_overrun) released"

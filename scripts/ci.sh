@@ -35,6 +35,13 @@ step eco-tree make eco-tree
 step function-boomslang_overrun signoff run signoff/boomslang_overrun.toml --only lock,design,bench -j 8 \
     --out build/ci/signoff-boomslang_overrun
 
+# The 1.25 GHz grade's copy of the sources, with both levels' bench runs
+step grade-tree make grade-tree
+for level in search_partition boomslang; do
+    step "function-${level}_1250mhz" signoff run "signoff/${level}_1250mhz.toml" --only lock,design,bench -j 8 \
+        --out "build/ci/signoff-${level}_1250mhz"
+done
+
 step flow-partition make place-partition-ci
 step equivalence-partition make equivalence-partition
 step floorplan-check make check-floorplan

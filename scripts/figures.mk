@@ -1,6 +1,6 @@
 # Block figures for the hand-off
 
-FIGURES_DIR := build/figures
+FIGURES_DIR := build/figures$(GRADE)
 
 # Final file of a level
 # The sign-off run's copy is taken unless the level's own layout is newer.
@@ -8,12 +8,12 @@ FIGURES_DIR := build/figures
 figure_input = $(shell signed=build/signoff/$(1)/$(2); \
 	if [ -f $$signed ] && ! [ $(3) -nt $$signed ]; then echo $$signed; else echo $(3); fi)
 
-FIGURE_PARTITION_NETLIST ?= $(call figure_input,search_partition,layout/final.v,$(PARTITION)/final.v)
-FIGURE_PARTITION_SPEF ?= $(call figure_input,search_partition,parasitics/SS.spef,$(PARTITION)/final.spef)
-FIGURE_PARTITION_DEF ?= $(call figure_input,search_partition,layout/final.def,$(PARTITION)/final.def)
-FIGURE_TOP_NETLIST ?= $(call figure_input,boomslang,layout/final.v,$(TOP)/final.v)
-FIGURE_TOP_SPEF ?= $(call figure_input,boomslang,parasitics/SS.spef,$(TOP)/final.spef)
-FIGURE_TOP_DEF ?= $(call figure_input,boomslang,layout/final.def,$(TOP)/final.def)
+FIGURE_PARTITION_NETLIST ?= $(call figure_input,$(PARTITION_NAME),layout/final.v,$(PARTITION)/final.v)
+FIGURE_PARTITION_SPEF ?= $(call figure_input,$(PARTITION_NAME),parasitics/SS.spef,$(PARTITION)/final.spef)
+FIGURE_PARTITION_DEF ?= $(call figure_input,$(PARTITION_NAME),layout/final.def,$(PARTITION)/final.def)
+FIGURE_TOP_NETLIST ?= $(call figure_input,$(TOP_NAME),layout/final.v,$(TOP)/final.v)
+FIGURE_TOP_SPEF ?= $(call figure_input,$(TOP_NAME),parasitics/SS.spef,$(TOP)/final.spef)
+FIGURE_TOP_DEF ?= $(call figure_input,$(TOP_NAME),layout/final.def,$(TOP)/final.def)
 
 # Clock slew limit of each level, from the sign-off limits where they set one
 # Left empty, every pin is held to its Liberty max_transition.
@@ -53,13 +53,13 @@ figures-clock:
 	for level in search_partition boomslang; do \
 		limit="$(CLOCK_SLEW_LIMIT_NS)"; \
 		if [ -z "$$limit" ]; then \
-			if [ $$level = search_partition ]; then limit="$(call slew_limit,search_partition)"; \
-			else limit="$(call slew_limit,boomslang)"; fi; \
+			if [ $$level = search_partition ]; then limit="$(call slew_limit,$(PARTITION_NAME))"; \
+			else limit="$(call slew_limit,$(TOP_NAME))"; fi; \
 		fi; \
 		for mode in func shift; do \
 			run=$(FIGURES_DIR)/clock_$${level}_$$mode; \
 			echo "figures: clock tree of $$level in $$mode, log in $$run.log"; \
-			FIGURE_LEVEL=$$level FIGURE_MODE=$$mode FIGURE_SDC=constraints/$${level}_$$mode.sdc FIGURE_LIBS="$(SLOW_LIBS)" \
+			FIGURE_LEVEL=$$level FIGURE_MODE=$$mode FIGURE_SDC=constraints/$${level}$(GRADE)_$$mode.sdc FIGURE_LIBS="$(SLOW_LIBS)" \
 			FIGURE_PARTITION_NETLIST="$(FIGURE_PARTITION_NETLIST)" FIGURE_PARTITION_SPEF="$(FIGURE_PARTITION_SPEF)" \
 			FIGURE_TOP_NETLIST="$(FIGURE_TOP_NETLIST)" FIGURE_TOP_SPEF="$(FIGURE_TOP_SPEF)" \
 			FIGURE_SLEW_LIMIT_NS="$$limit" FIGURE_REPORT=$$run \
@@ -73,15 +73,15 @@ figures-clock:
 # Power of the levels from the sign-off runs
 figures-power:
 	@mkdir -p $(FIGURES_DIR)
-	@for pair in search_partition:$(PARTITION) boomslang:$(TOP); do \
+	@for pair in $(PARTITION_NAME):$(PARTITION) $(TOP_NAME):$(TOP); do \
 		level=$${pair%%:*}; \
 		if [ $${pair#*:}/final.def -nt build/signoff/$$level/power/instances.tsv ]; then \
 			echo "figures: note  the power of $$level comes from a sign-off run older than its layout"; \
 		fi; \
 	done
-	scripts/power_figures.py --partition-power build/signoff/search_partition/power/instances.tsv \
-		--top-power build/signoff/boomslang/power/instances.tsv \
-		--partition-limits signoff/search_partition.limits.toml --top-limits signoff/boomslang.limits.toml \
+	scripts/power_figures.py --partition-power build/signoff/$(PARTITION_NAME)/power/instances.tsv \
+		--top-power build/signoff/$(TOP_NAME)/power/instances.tsv \
+		--partition-limits signoff/$(PARTITION_NAME).limits.toml --top-limits signoff/$(TOP_NAME).limits.toml \
 		--out $(FIGURES_DIR)/power.figures
 
 # Pin tables for the integration notes

@@ -2,11 +2,11 @@
 
 FLAT_IR_TOP_DEF ?= $(CHECK_TOP_DEF)
 FLAT_IR_PARTITION_DEF ?= $(CHECK_PARTITION_DEF)
-FLAT_IR_DIR ?= build/flat_ir
+FLAT_IR_DIR ?= build/flat_ir$(GRADE)
 
 # Workload power of each level from its sign-off run
-FLAT_IR_TOP_POWER ?= build/signoff/boomslang/power/instances.tsv
-FLAT_IR_PARTITION_POWER ?= build/signoff/search_partition/power/instances.tsv
+FLAT_IR_TOP_POWER ?= build/signoff/$(TOP_NAME)/power/instances.tsv
+FLAT_IR_PARTITION_POWER ?= build/signoff/$(PARTITION_NAME)/power/instances.tsv
 
 # Limits of 3% at any cell and the top's 1.5% share at the partitions' M6 pins
 FLAT_IR_SUPPLY ?= 0.7

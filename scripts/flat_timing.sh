@@ -13,7 +13,9 @@ timer=${TIMER:?TIMER is not set; run this through make flat-timing}
 : "${SLOW_LIBS:?SLOW_LIBS is not set}" "${FAST_LIBS:?FAST_LIBS is not set}"
 export PLATFORM_DIR=${PLATFORM_DIR:-build/platform/asap7}
 top_name=${FLAT_TOP_NAME:-boomslang}
-folder=build/checks/flat_$parasitics${FLAT_TOP_NAME:+_$FLAT_TOP_NAME}
+partition_name=${FLAT_PARTITION_NAME:-search_partition}
+sdc_name=${FLAT_SDC_NAME:-boomslang}
+folder=${CHECKS_DIR:-build/checks}/flat_$parasitics${FLAT_TOP_NAME:+_$FLAT_TOP_NAME}
 start=$SECONDS
 case $parasitics in
     extracted|estimated) ;;
@@ -28,7 +30,9 @@ mkdir -p "$folder"
 # Find a level's final netlist and SPEF of each corner
 # The sign-off run's copies are taken unless the layout is newer. In the
 # estimated mode a level without them is estimated from its last placed stage.
-# FLAT_TOP_NAME names another build of the top, such as an ECO's.
+# FLAT_TOP_NAME names another build of the top, such as an ECO's or a speed
+# grade's, FLAT_PARTITION_NAME another build of the partition, and
+# FLAT_SDC_NAME the top's constraints.
 find_level() {
     local name=$1 level_dir=build/$1 signoff_dir=build/signoff/$1
     netlist= slow_spef= fast_spef=
@@ -71,7 +75,7 @@ find_level() {
     fi
     echo "flat: $name from $netlist, $slow_spef and $fast_spef"
 }
-find_level search_partition
+find_level "$partition_name"
 partition_netlist=$netlist partition_slow=$slow_spef partition_fast=$fast_spef
 find_level "$top_name"
 top_netlist=$netlist top_slow=$slow_spef top_fast=$fast_spef
@@ -85,7 +89,7 @@ for mode in func shift; do
         else
             libs=$FAST_LIBS top_spef=$top_fast partition_spef=$partition_fast
         fi
-        FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_PARASITICS=$parasitics FLAT_SDC=constraints/boomslang_$mode.sdc \
+        FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_PARASITICS=$parasitics FLAT_SDC=constraints/${sdc_name}_$mode.sdc \
         FLAT_LIBS=$libs FLAT_TOP_NETLIST=$top_netlist FLAT_TOP_SPEF=$top_spef \
         FLAT_PARTITION_NETLIST=$partition_netlist FLAT_PARTITION_SPEF=$partition_spef \
         FLAT_REPORT=$folder/${mode}_$corner \

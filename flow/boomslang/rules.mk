@@ -23,11 +23,11 @@ need_partition = for view in $(1); do \
 # Top layout
 # Each stage reads the database of the one before, as for the partition. The
 # layout constraints are the functional ones with scan shift timed as well.
-TOP_SDC := constraints/boomslang_layout.sdc
+TOP_SDC := constraints/$(TOP_NAME)_layout.sdc
 TOP_LAYOUT_ENV = LEVEL=boomslang RESULTS_DIR=$(TOP) SDC_FILE=$(TOP_SDC) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
 	SLOW_LIBS="$(TOP_CELL_LIBS) $(TOP_VIEWS_DIR)/search_partition_ss.lib" FAST_LIBS= MACRO_LEFS=$(TOP_VIEWS_DIR)/search_partition.lef
-TOP_FLOW_COMMON := flow/load.tcl flow/boomslang/settings.tcl flow/scan_chains.tcl flow/supply_pins.tcl flow/spare_cells.tcl flow/boomslang/feed_map.csv $(LAYOUT_HOOK_FILES) $(TOP_SDC) \
-	constraints/boomslang_func.sdc
+TOP_FLOW_COMMON := flow/load.tcl flow/boomslang/settings.tcl $(wildcard flow/boomslang/grade$(GRADE).tcl) flow/scan_chains.tcl flow/supply_pins.tcl flow/spare_cells.tcl flow/boomslang/feed_map.csv $(LAYOUT_HOOK_FILES) $(TOP_SDC) \
+	$(TOP_FUNC_SDC)
 
 # From the clock tree on, hold is repaired at the fast corner as well.
 TOP_FAST_LIBS := $(call cell_libs,LVT,FF) $(call cell_libs,SLVT,FF) $(TOP_FAST_VIEW)
@@ -84,7 +84,7 @@ TYPICAL_LIBS := $(call cell_libs,LVT,TT) $(call cell_libs,SLVT,TT) $(MACRO_LIBS)
 $(TYPICAL_VIEW_DIR)/views.inputs: FORCE
 	@$(call need_partition,$(PARTITION)/final.odb $(PARTITION)/final.spef)
 	@scripts/stamp_inputs.sh $@ $(PARTITION)/final.odb $(PARTITION)/final.spef flow/views.tcl \
-		constraints/search_partition_func.sdc $(TYPICAL_LIBS)
+		$(PARTITION_FUNC_SDC) $(TYPICAL_LIBS)
 
 $(TYPICAL_VIEW_DIR)/search_partition_tt.lib: $(TYPICAL_VIEW_DIR)/views.inputs
 	@echo "views: typical corner of search_partition"
@@ -127,10 +127,11 @@ check-feed-map:
 # Sign-off of the top, whole or its timing alone between layouts
 # The top's levels check reads the partition's own whole run.
 signoff-top: layout-top
-	signoff run signoff/boomslang.toml -D partition=$(PARTITION) -D top=$(TOP) --out build/signoff/boomslang
+	signoff run signoff/$(TOP_NAME).toml -D partition=$(PARTITION) -D top=$(TOP) --out build/signoff/$(TOP_NAME)
 
 timing-top: $(TOP)/final.odb
-	signoff run signoff/boomslang.toml -D partition=$(PARTITION) -D top=$(TOP) --only slack,electrical,clocks --out build/signoff/boomslang_timing
+	signoff run signoff/$(TOP_NAME).toml -D partition=$(PARTITION) -D top=$(TOP) --only slack,electrical,clocks \
+		--out build/signoff/$(TOP_NAME)_timing
 
 # Remove what the top's layout made, and leave synthesis
 clean-top:

@@ -1,0 +1,103 @@
+# Boomslang-ME top level, functional mode at 1.25 GHz
+
+# Core clock
+create_clock -name core_clk -period 800 [get_ports core_clk]
+set_clock_uncertainty -setup 27 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# Ring clock
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 27 [get_clocks ring_clk]
+set_clock_uncertainty -hold 8 [get_clocks ring_clk]
+
+# Scan shift is off in functional mode, so the scan multiplexers and the clock
+# gates' test enables are held at their functional value.
+set_case_analysis 0 [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Derates
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Port budgets against the mean register clock
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set ring_outside [at_mean_arrival ring_clk]
+
+# Reconstruction stream
+set_input_delay {*}$core_outside -max 410 [get_ports {recon_valid recon_data* recon_tag*}]
+set_input_delay {*}$core_outside -min 0 [get_ports {recon_valid recon_data* recon_tag*}]
+set_output_delay {*}$core_outside -max 455 [get_ports recon_ready]
+set_output_delay {*}$core_outside -min 0 [get_ports recon_ready]
+
+# Current-block stream
+set_input_delay {*}$core_outside -max 365 [get_ports {cur_valid cur_header cur_data*}]
+set_input_delay {*}$core_outside -min 0 [get_ports {cur_valid cur_header cur_data*}]
+set_output_delay {*}$core_outside -max 455 [get_ports cur_ready]
+set_output_delay {*}$core_outside -min 0 [get_ports cur_ready]
+
+# Result stream
+set_input_delay {*}$core_outside -max 410 [get_ports result_ready]
+set_input_delay {*}$core_outside -min 0 [get_ports result_ready]
+set_output_delay {*}$core_outside -max 455 [get_ports {result_valid result_data*}]
+set_output_delay {*}$core_outside -min 0 [get_ports {result_valid result_data*}]
+
+# Register ring
+set_input_delay {*}$ring_outside -max 4000 [get_ports {ring_in_valid ring_in_data*}]
+set_input_delay {*}$ring_outside -min 0 [get_ports {ring_in_valid ring_in_data*}]
+set_output_delay {*}$ring_outside -max 4000 [get_ports {ring_out_valid ring_out_data*}]
+set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_valid ring_out_data*}]
+
+# Scan chains 0 to 15 on the core clock, chain 16 on the ring clock
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
+set_input_delay {*}$core_outside -max 320 $core_scan_inputs
+set_input_delay {*}$core_outside -min 0 $core_scan_inputs
+set_output_delay {*}$core_outside -max 320 $core_scan_outputs
+set_output_delay {*}$core_outside -min 0 $core_scan_outputs
+set_input_delay {*}$ring_outside -max 4000 [get_ports {scan_in[16]}]
+set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[16]}]
+set_output_delay {*}$ring_outside -max 4000 [get_ports {scan_out[16]}]
+set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[16]}]
+
+# scan_en enables the scan flops and clock gates of both domains, so it has a
+# budget against each clock. Both pairs add to what stands, so that reading the
+# file again after the clock tree keeps the two.
+set_input_delay {*}$core_outside -max 320 -add_delay [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0 -add_delay [get_ports scan_en]
+set_input_delay {*}$ring_outside -max 4000 -add_delay [get_ports scan_en]
+set_input_delay {*}$ring_outside -min 0 -add_delay [get_ports scan_en]
+
+# Asynchronous resets
+# Both reset pins may change at any time and enter only their own domain's
+# reset synchronizer. The bound of one core period keeps the first stage's
+# input settled well within the two-stage latency. Each pin gets its own
+# domain's clock at no delay only so that its path counts as constrained; the
+# maximum delay sets the bound.
+set_input_delay 0 -clock core_clk [get_ports core_rst_n]
+set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
+set_max_delay 800 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
+
+# Ring to core crossing
+# The ring node loads the request's address, write flag and data at least one
+# ring cycle before it raises request, and holds them until acknowledge has
+# come back. The register file acts on them only at the second core edge after
+# the synchronizer's first stage has taken request, so the handshake allows the
+# held word two core cycles. The bound keeps one core cycle, 800 ps, as the
+# base does, which leaves a cycle of margin; it also covers the request bit
+# into that first stage.
+set_max_delay 800 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+
+# Core to ring crossing
+# The core holds the acknowledge's read data and the core reset flag stable
+# while they cross; the ring node takes them two ring edges after its
+# synchronizer's first stage, and the bound stays at one core period.
+set_max_delay 800 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]

@@ -1,0 +1,99 @@
+#!/usr/bin/env python3
+"""Cost of a speed grade against the base, per level, from both levels' sign-off runs and layouts."""
+
+import argparse
+import json
+import re
+import sys
+
+PHYSICAL = re.compile(r"^(TAPCELL|DECAP|FILLER)")
+BLOCKS = re.compile(r"^(fakeram|search_partition)")
+
+
+def fail(message):
+    print(f"grade-cost: FAIL  {message}")
+    sys.exit(1)
+
+
+def read(path):
+    try:
+        return open(path).read()
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+
+
+def slvt_share(def_path):
+    """SLVT share of the standard cells, as the targets check counts it"""
+    text = read(def_path)
+    section = re.search(r"^COMPONENTS \d+ ;\n(.*?)^END COMPONENTS", text, re.M | re.S)
+    if not section:
+        fail(f"no COMPONENTS in {def_path}")
+    masters = re.findall(r"^\s*- \S+ (\S+)", section.group(1), re.M)
+    cells = [master for master in masters if not PHYSICAL.match(master) and not BLOCKS.match(master)]
+    if not cells:
+        fail(f"no standard cells in {def_path}")
+    return 100.0 * sum(1 for master in cells if master.endswith("_SL")) / len(cells)
+
+
+def rail_drop(run, rail):
+    match = re.search(r"^Percentage drop\s*:\s*([\d.]+)\s*%", read(f"{run}/ir/{rail}.log"), re.M)
+    if not match:
+        fail(f"no percentage drop in {run}/ir/{rail}.log")
+    return float(match.group(1))
+
+
+def overflow(log):
+    lines = re.findall(r"Overflow: (\d+) tracks on \d+ gcell edges, (\d+) edges short of tracks", read(log))
+    if not lines:
+        fail(f"no overflow line in {log}")
+    return lines[-1]
+
+
+def figures(run, layout):
+    report = json.loads(read(f"{run}/report.json"))
+    values = report["figures"]
+    for key in ("placed_cells", "cell_area_um2", "power_mw", "setup_slack_ns", "hold_slack_ns",
+                "clock_latency_ns", "clock_skew_ns"):
+        if key not in values:
+            fail(f"{run}/report.json has no figure {key}")
+    tracks, short = overflow(f"{layout}/7_global_route.log")
+    return {
+        "verdict": report["verdict"],
+        "placed standard cells": f"{values['placed_cells']:,}",
+        "cell area, um2": f"{values['cell_area_um2']:,.0f}",
+        "SLVT share of cells": f"{slvt_share(f'{run}/layout/final.def'):.1f}%",
+        "power on the workload, mW (estimate)": f"{values['power_mw']:.1f}",
+        "static drop VDD (estimate)": f"{rail_drop(run, 'VDD'):.2f}%",
+        "static drop VSS (estimate)": f"{rail_drop(run, 'VSS'):.2f}%",
+        "setup slack at SS, ps": f"{1000 * values['setup_slack_ns']:+.1f}",
+        "hold slack, ps": f"{1000 * values['hold_slack_ns']:+.1f}",
+        "core clock insertion at SS, ps": f"{1000 * values['clock_latency_ns']:.1f}",
+        "core clock skew at SS, ps": f"{1000 * values['clock_skew_ns']:.1f}",
+        "global-route overflow, tracks (edges short)": f"{int(tracks):,} ({short})",
+    }
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--level", action="append", nargs=5, required=True,
+                        metavar=("NAME", "BASE_RUN", "BASE_LAYOUT", "GRADE_RUN", "GRADE_LAYOUT"))
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    lines = []
+    for name, base_run, base_layout, grade_run, grade_layout in args.level:
+        print(f"grade-cost: {name} from {base_run} and {grade_run}")
+        base = figures(base_run, base_layout)
+        grade = figures(grade_run, grade_layout)
+        lines += [f".. list-table:: {name}, 0.909 ns base against 0.800 ns grade", "   :header-rows: 1",
+                  "   :widths: 40 30 30", "", "   * - figure", "     - base", "     - grade"]
+        for key in base:
+            lines += [f"   * - {key}", f"     - {base[key]}", f"     - {grade[key]}"]
+        lines.append("")
+    open(args.out, "w").write("\n".join(lines))
+    print("\n".join(lines))
+    print(f"grade-cost: wrote {args.out}")
+
+
+if __name__ == "__main__":
+    main()
