@@ -145,22 +145,38 @@ proc scan_start_net {name} {
 }
 
 # Find the pin that ends a segment: a partition's scan input, or the input of
-# the buffer that drives a scan output alone
+# the buffers and inverter pairs that drive a scan output alone
 # Buffers on the way there may serve other loads too, so they stay as they are.
 proc end_pin {sink} {
     if {[catch {$sink getInst}] == 0} {
         return $sink
     }
-    foreach iterm [[$sink getNet] getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set inst [$iterm getInst]
-            set output [$iterm getNet]
-            if {[regexp {^BUF} [[$inst getMaster] getName]] && [llength [$output getITerms]] == 1} {
-                return [$inst findITerm A]
+    set pin $sink
+    set inverters 0
+    set chosen $sink
+    while {1} {
+        set net [$pin getNet]
+        set driver "NULL"
+        set loads [llength [$net getBTerms]]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[$iterm isInputSignal]} {
+                incr loads
             }
         }
+        if {$driver eq "NULL" || $loads != 1} break
+        set master [[[$driver getInst] getMaster] getName]
+        if {![regexp {^(BUF|INV|CKINV)} $master]} break
+        if {[regexp {^(INV|CKINV)} $master]} {
+            incr inverters
+        }
+        set pin [[$driver getInst] findITerm A]
+        if {$inverters % 2 == 0} {
+            set chosen $pin
+        }
     }
-    return $sink
+    return $chosen
 }
 
 # Collect the segments of every chain: start net, flops, end pin
