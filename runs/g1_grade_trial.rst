@@ -77,8 +77,13 @@ from it:
   +200.7 ps in sign-off, so the bound stays at one core period, although the
   handshake allows two;
 - sign-off timed a scan path between two spare flops in the south band at
-  -3.4 ps of hold where the flow read +2.7 ps, so the grade's top repairs
-  hold to 6 ps in its ECO stage (``flow/boomslang/grade_1250mhz.tcl``).
+  -3.4 ps of hold where the flow read +2.7 ps, and flat timing read
+  ``scan_in[6]`` into its first flop at -1.6 ps at SS where the top's own
+  sign-off read +5.2 ps, since the mean clock arrival over all the block's
+  registers sits 7 ps earlier than over the top's own. The grade's top
+  therefore repairs hold to 14 ps in its ECO stage
+  (``flow/boomslang/grade_1250mhz.tcl``), and flat hold is then +12.7 ps at
+  SS and +5.2 ps at FF on the flow's extraction.
 
 The placed report with the clock tree shows a path that the flow cannot meet,
 so the grade takes its own RTL patch, ``grades/1250mhz/skid_enables.patch``.
