@@ -93,7 +93,7 @@ layout-overrun: $(ECO)/boomslang.gds $(ECO)/synth.v $(ECO)/tree.done
 # Sign-off of the ECO; its levels check reads the partition's own whole run
 signoff-overrun: layout-overrun
 	signoff run signoff/boomslang_overrun.toml -D partition=$(PARTITION) -D top=$(TOP) -D eco=$(ECO) \
-		--out build/signoff/boomslang_overrun
+		-j $(SIGNOFF_JOBS) --out build/signoff/boomslang_overrun
 
 # The overrun case on the routed netlists, with the partitions' sources: it
 # fails on the base and passes on the ECO

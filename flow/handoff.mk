@@ -25,7 +25,7 @@ HANDOFF_TOP_ENV = LEVEL=boomslang VIEW_DIR=$(HANDOFF_WORK)/boomslang VIEW_INPUT=
 	SDC_FILE=$(TOP_FUNC_SDC)
 
 .PHONY: handoff handoff-sources handoff-partition handoff-top handoff-timing handoff-power handoff-flat \
-	handoff-manifest handoff-check signoff signoff-levels release release-levels
+	handoff-manifest handoff-check signoff layout-levels own-checks release
 
 # Hand off only what the sign-off runs judged
 # The layout targets are no prerequisites here: a layout that they rebuilt
@@ -155,34 +155,52 @@ handoff-check: $(filter handoff,$(MAKECMDGOALS))
 # Rebuild every level to GDS and the ECO on the top, sign each off, then run
 # the project's own checks of the bases and of the ECO; the 1.25 GHz grade's
 # levels are built and judged beside them, in their own folders
-signoff: platform
-	$(MAKE) --no-print-directory -j2 signoff-levels grade-signoff-levels
+# The runs go in three waves, since a top's run reads its partition's: both
+# partitions, then both tops and the ECO, then the own checks of each grade.
+SIGNOFF_JOBS ?= 5
 
-# The levels of one grade in turn, and the ECO on the base's top
-signoff-levels: layout-partition
-	$(MAKE) signoff-partition
+signoff: platform
+	$(MAKE) --no-print-directory -j2 layout-levels grade-layout-levels
+	$(MAKE) --no-print-directory -j2 signoff-partition grade-signoff-partition
+	$(MAKE) --no-print-directory -j3 signoff-top signoff-overrun grade-signoff-top
+	$(MAKE) --no-print-directory -j2 own-checks grade-own-checks
+
+# Every layout of one grade, and the ECO on the base's top
+layout-levels: layout-partition
 	$(MAKE) check-feed-map
 	$(MAKE) layout-top
-	$(MAKE) signoff-top
 	$(if $(GRADE),,$(MAKE) layout-overrun)
-	$(if $(GRADE),,$(MAKE) signoff-overrun)
+
+# The own checks of one grade, and those of the ECO after the base's
+own-checks:
 	$(MAKE) checks
 	$(if $(GRADE),,$(MAKE) eco-checks)
 
 # Release runs of both bases, the ECO and both levels of the grade, after make
-# signoff; nothing may be open in them
-release:
-	$(MAKE) --no-print-directory -j2 release-levels grade-release-levels
+# signoff, side by side; nothing may be open in them
+RELEASE_RUNS := search_partition:partition boomslang:top boomslang_overrun:eco \
+	search_partition$(GRADE_SUFFIX):partition boomslang$(GRADE_SUFFIX):top
 
-release-levels:
-	@failed=; \
-	signoff run signoff/$(PARTITION_NAME).toml -D partition=$(PARTITION) --release \
-		--out build/signoff/$(PARTITION_NAME)_release || failed="$$failed $(PARTITION_NAME)"; \
-	signoff run signoff/$(TOP_NAME).toml -D partition=$(PARTITION) -D top=$(TOP) --release \
-		--out build/signoff/$(TOP_NAME)_release || failed="$$failed $(TOP_NAME)"; \
-	if [ -z "$(GRADE)" ]; then \
-		signoff run signoff/boomslang_overrun.toml -D partition=$(PARTITION) -D top=$(TOP) -D eco=$(ECO) --release \
-			--out build/signoff/boomslang_overrun_release || failed="$$failed boomslang_overrun"; \
-	fi; \
+release:
+	@failed=; pids=; \
+	for run in $(RELEASE_RUNS); do \
+		name=$${run%%:*}; \
+		case $$name in \
+			*$(GRADE_SUFFIX)) folders="-D partition=$(GRADE_PARTITION) -D top=$(GRADE_TOP)";; \
+			*) folders="-D partition=$(PARTITION) -D top=$(TOP) -D eco=$(ECO)";; \
+		esac; \
+		case $${run#*:} in \
+			partition) folders=$$(echo "$$folders" | sed 's/ -D top=[^ ]*//; s/ -D eco=[^ ]*//');; \
+			top) folders=$$(echo "$$folders" | sed 's/ -D eco=[^ ]*//');; \
+		esac; \
+		echo "release: signoff run signoff/$$name.toml $$folders --release, log in build/signoff/$${name}_release.log"; \
+		signoff run signoff/$$name.toml $$folders --release -j $(SIGNOFF_JOBS) --out build/signoff/$${name}_release \
+			> build/signoff/$${name}_release.log 2>&1 & \
+		pids="$$pids $$!:$$name"; \
+	done; \
+	for entry in $$pids; do \
+		wait $${entry%%:*} || failed="$$failed $${entry#*:}"; \
+		tail -n 1 build/signoff/$${entry#*:}_release.log; \
+	done; \
 	if [ -n "$$failed" ]; then echo "release: not released:$$failed"; exit 1; fi; \
-	echo "release: $(PARTITION_NAME), $(TOP_NAME)$(if $(GRADE),, and boomslang_overrun) released"
+	echo "release: both bases, the ECO and both levels of the grade released"

@@ -4,6 +4,8 @@ LATENCY_RECON_LIMIT ?= 5
 LATENCY_SAD_LIMIT ?= 9
 LATENCY_TOP_NETLIST ?= $(TOP)/final.v
 LATENCY_PARTITION_NETLIST ?= $(PARTITION)/final.v
+export LATENCY_FOLDER := build/latency_netlist$(GRADE)
+export LATENCY_RTL_FOLDER := build/latency$(GRADE)
 LATENCY_CELL_LIBS := $(call cell_libs,LVT,SS) $(call cell_libs,SLVT,SS)
 
 .PHONY: latency-netlist

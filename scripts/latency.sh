@@ -6,7 +6,7 @@ set -e
 
 recon_limit=${1:-5}
 sad_limit=${2:-9}
-folder=build/latency
+folder=${LATENCY_RTL_FOLDER:-build/latency}
 
 # Build the latency bench around the RTL
 echo "latency: building in $folder"

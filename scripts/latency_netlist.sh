@@ -91,7 +91,7 @@ printf 'latency: %-22s %-22s %-22s\n' run "recon to readable" "read to SAD"
 for run in rtl $partitions; do
     if [ $run = rtl ]; then
         name="RTL, partition 0"
-        log=build/latency/run.log
+        log=${LATENCY_RTL_FOLDER:-build/latency}/run.log
         status=$rtl_status
     else
         name="netlist, partition $run"

@@ -120,14 +120,14 @@ feed-map:
 check-feed-map:
 	scripts/feed_map.py check --map $(FEED_MAP) --sources $(FEED_SOURCES) $(FEED_GRID)
 	@echo "feed-map: the map written before release 1.1 must fail the rule"
-	@if scripts/feed_map.py check --map tests/cases/feed_map_release_1_0.csv $(FEED_GRID) > build/feed_map_bad.log; then \
-		cat build/feed_map_bad.log; echo "feed-map: FAIL  the overlapping map passed"; exit 1; fi
-	@tail -n 1 build/feed_map_bad.log
+	@if scripts/feed_map.py check --map tests/cases/feed_map_release_1_0.csv $(FEED_GRID) > build/feed_map_bad$(GRADE).log; then \
+		cat build/feed_map_bad$(GRADE).log; echo "feed-map: FAIL  the overlapping map passed"; exit 1; fi
+	@tail -n 1 build/feed_map_bad$(GRADE).log
 
 # Sign-off of the top, whole or its timing alone between layouts
 # The top's levels check reads the partition's own whole run.
 signoff-top: layout-top
-	signoff run signoff/$(TOP_NAME).toml -D partition=$(PARTITION) -D top=$(TOP) --out build/signoff/$(TOP_NAME)
+	signoff run signoff/$(TOP_NAME).toml -D partition=$(PARTITION) -D top=$(TOP) -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP_NAME)
 
 timing-top: $(TOP)/final.odb
 	signoff run signoff/$(TOP_NAME).toml -D partition=$(PARTITION) -D top=$(TOP) --only slack,electrical,clocks \
