@@ -108,6 +108,15 @@ set spare_group {
 set spare_pitch 25
 set spare_units {u_register_file u_ring_node}
 
+# Layout of a group: rows, the gap in sites between gates, the clearance in um
+# from the grid's via stacks and the layer of the fences in the gaps
+# At the crowded west end of the spine a group half a micron from a stack still
+# lost a pin in trial builds, so the top keeps a micron.
+set spare_rows 2
+set spare_gap_sites 2
+set spare_stack_clearance 1.0
+set spare_fence_layer M2
+
 # Clock tree
 # The tree is built to the clock slew limit at the slow corner, in ps, on M5
 # wire values.

@@ -109,6 +109,15 @@ set spare_group {
 set spare_pitch 20
 set spare_units {u_lanes u_write_path}
 
+# Layout of a group: rows, the gap in sites between gates, the clearance in um
+# from the grid's via stacks and the layer of the fences in the gaps
+# The stacks stand 5.4 um apart, so a group takes three rows to fit between
+# two of them.
+set spare_rows 3
+set spare_gap_sites 2
+set spare_stack_clearance 0.5
+set spare_fence_layer M2
+
 # Clock tree
 # The tree is built to the clock slew limit at the slow corner, in ps, on M5
 # wire values. Each SRAM clock pin gets a buffer of its own, placed this far
