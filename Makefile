@@ -283,6 +283,7 @@ include flow/boomslang/rules.mk
 
 # Own checks of the targets that sign-off does not measure
 include scripts/checks.mk
+include scripts/spare_access.mk
 
 # Metal-only ECO of the top on its routed base
 include eco/rules.mk

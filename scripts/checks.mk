@@ -35,7 +35,7 @@ latency:
 
 # Every own check of the final layouts, on to the end after a failure
 OWN_CHECKS := scan-shift-partition scan-shift-top x-after-reset flat-timing flat-ir check-targets \
-	latency-netlist figures check-feed-map placed-cells supply-grid spare-cells
+	latency-netlist figures check-feed-map placed-cells supply-grid spare-cells spare-access
 
 checks:
 	@failed=; \

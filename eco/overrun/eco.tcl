@@ -117,7 +117,21 @@ proc eco_net {name} {
 set status_clear_n [base_net _12368_ _21665_/Y]
 set address_2 [base_net _12150_ _21447_/Y]
 set request_write_n [pin_net {u_ring_node.request_write$_DFFE_PP_} QN]
-set core_reset_n [base_net net2069 rebuffer2069/Y]
+# The core reset reaches the status logic through a buffer that timing repair
+# added and named, which drives C1 of the status bit's gate. The patch takes
+# the reset ahead of that buffer, since the buffer's own net runs on M6 over
+# the patch's spares and the router would join the new branch up there.
+set reset_buffer "NULL"
+foreach iterm [[pin_net _21666_ C1] getITerms] {
+    if {[$iterm isOutputSignal]} {
+        set reset_buffer [$iterm getInst]
+    }
+}
+if {$reset_buffer eq "NULL" || ![string match BUF* [[$reset_buffer getMaster] getName]]} {
+    puts "eco: FAILED: C1 of _21666_ is not driven by a buffer"
+    exit 1
+}
+set core_reset_n [[$reset_buffer findITerm A] getNet]
 
 # Buffer the write strobe of STATUS and the core reset for the patch
 set status_clear_n_patch [eco_net u_register_file.eco_status_clear_n]
