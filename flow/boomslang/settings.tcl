@@ -134,6 +134,11 @@ set clock_cluster_diameter 20
 set setup_margin 10
 set hold_margin 6
 
+# Hold margin of the ECO stage in ps
+# Sign-off timed a scan path between two spare flops of one group 3.3 ps below
+# the flow's own extraction, where the flow left it at +3.0 ps.
+set eco_hold_margin 6
+
 # Global routing
 set global_route_adjustment 0.25
 
