@@ -205,6 +205,90 @@ their plusargs (see *Boomslang-ME verification plan*).
      - The ECO's crossing entry names the spare flip-flops that the patch
        takes.
      - the ECO's crossing check
+   * - 20
+     - The grade's RTL patch was applied to the same copy of the sources that
+       the ECO's configuration synthesizes. With a grade patch that splits an
+       adder, the ECO's cone comparison finds those registers too, the ECO
+       script maps only the overrun logic, and the ECO'd top no longer matches
+       its synthesis, so release 1.2 no longer rebuilds as signed off. In a
+       parallel make the copy's content also depends on which target ran last.
+     - high
+     - The grade makes its own copy in its own build folder (the frozen tree,
+       then the ECO's patch, then the grade's own patches); the ECO's copy only
+       ever gets the ECO's patch.
+     - the ECO's whole run in the same ``make signoff`` as the grade, equal to
+       its record
+   * - 21
+     - The levels were named ``search_partition_1250mhz`` and
+       ``boomslang_1250mhz`` while the module names are the level names. The
+       testbench instantiates ``boomslang`` and fails to elaborate on a
+       renamed netlist, the top's RTL still instantiates ``search_partition``
+       and could bind the 1.1 GHz views, and a chip would have to edit its
+       netlist to take the grade.
+     - high
+     - Modules and cells keep their names. The suffix ``_1250mhz`` names only
+       the sign-off configurations, build folders and hand-off folder, and the
+       grade's top is built and timed on the grade's partition views.
+     - the grade's bench and latency runs on its routed netlists; the hand-off
+       check on the grade's views
+   * - 22
+     - The testbench for the grade was the frozen one, with the old model and
+       no overrun case, while the grade's gates carry ``weights_overrun``. A
+       field end with ``weights_ready[0]`` still set makes correct hardware
+       read ``STATUS[6]`` as 1 against the model's 0, and without the case the
+       four flip-flops and their gates go untested and their mutants survive.
+     - medium
+     - The frozen testbench and the ECO's patch are locked, so the grade runs
+       release 1.2's testbench with the overrun case.
+     - the grade's bench and mutant runs
+   * - 23
+     - At 0.800 ns a crossing bound of one core period loses 109 ps, so the
+       top's worst path of release 1.2, +89.0 ps under the bound from the
+       ring's held request into the register file's read decode, would be at
+       about -20 ps, and the plan allowed an RTL change only for a pipeline
+       stage.
+     - medium
+     - The bound is stated in core cycles and in ns from the handshake: the
+       held word is loaded a ring cycle before request rises and is taken at
+       the second core edge after the synchronizer's first stage, so the
+       handshake allows two core cycles. The grade keeps one core cycle
+       (800 ps), which leaves a cycle of margin. A grade patch may change the
+       crossing or a port path into a clock-gate enable where a placed report
+       shows that the flow cannot meet it.
+     - the grade's whole run at the top, with the bound's reason in its
+       constraints
+   * - 24
+     - The stream budgets were scaled with the period to 361, 321 and 400 ps,
+       but the requirements give 410, 365 and 455 ps as the pixel fabric's own
+       delays. On results the chip would be 55 ps short at SS, on
+       reconstruction 49 ps.
+     - medium
+     - The grade keeps 410, 365 and 455 ps, so 363, 408 and 318 ps remain
+       inside the block after the uncertainty.
+     - the grade's whole run at the top (port budgets in its limits)
+   * - 25
+     - The ECO's wires kept the LEF's spacing, 18 nm on M2 and M3 and 24 nm on
+       M4, beside clock wires that the tree's rule keeps at 36 and 48 nm, so
+       the ECO changed the clock nets' coupling and no check saw it.
+     - medium
+     - The patch's nets are routed with a rule that keeps the clock rule's
+       spacing, and a check of the ECO's DEF lists every patch wire closer
+       than that to a clock wire.
+     - ``make eco-clock-spacing`` in ``make eco-checks``
+   * - 26
+     - The spare ``spare_8_oa21_0`` of the top could not be reached by the
+       router in the routed base, which was found only when the ECO needed
+       it.
+     - medium
+     - The spares are placed where their pins can be reached, and a check of
+       each routed base lists every spare pin that the router cannot reach.
+     - ``make spare-access`` in ``make checks``
+   * - 27
+     - Scan shift through every chain and the reset-unknowns check ran on the
+       ECO's netlist by hand only, so a later ECO could break either unseen.
+     - low
+     - Both run on the ECO's netlists in ``make eco-checks``.
+     - ``make eco-checks``
 
 Faults 12 to 15 were found when the change of supply pins and feed map was
 reviewed, before work on it began. That review also found that the south row's
@@ -219,6 +303,10 @@ the overrun decision comes 85 core cycles after the first ``WEIGHT`` write and
 two register accesses are about 90 core cycles apart, and that the flip-flops
 that the ECO takes are already sinks of the tree, so the clock tree stays as
 it was.
+
+Faults 20 to 24 were found when the 1.25 GHz grade was reviewed, before work
+on it began, and faults 25 to 27 in the review of release 1.2 that preceded
+it.
 
 Also noted, not shown to fail: every east-west signal of the top runs in the
 spine, an estimated 420 to 620 nets at the busiest cut, so the spine height is

@@ -647,10 +647,11 @@ Where the two domains meet on one register:
   occurs at the same time, never a mix of the two bytes.
 
 The ``weights_overrun`` field is made by a metal-only change of the routed
-top (the ECO ``overrun``). A top built without that change, the base, reads 0
-in ``STATUS[9:6]`` and ignores writes to those bits. Everything else is the
-same in both: the weight words on the result stream, the latencies and the
-throughput.
+1.1 GHz top (the ECO ``overrun``), and in gates in the 1.25 GHz grade. A
+1.1 GHz top built without that change, the base, reads 0 in ``STATUS[9:6]``
+and ignores writes to those bits. Everything else is the same in all three:
+the weight words on the result stream, the latencies and the throughput in
+cycles.
 
 Search partition ports
 ----------------------

@@ -357,11 +357,20 @@ The group's tie cell holds every gate input and both flip-flops' data inputs
 low, and the gates' outputs are left open. The flip-flops are clocked by
 ``core_clk`` from the tree, take the chains' scan enable and stand on the scan
 chains, so a flip-flop that a fix takes is already clocked, balanced and
-scanned, and the fix changes neither the clock tree nor the chains. Repair may
-size a spare flip-flop up, since it drives its chain.
+scanned, and the fix changes neither the clock tree nor the chains.
 
 The groups are placed after global placement, where the logic that a fix is
-likely to touch has settled, and are legalized with the other cells.
+likely to touch has settled. A spare pin has no net of its own in the base,
+so the router would give the tracks over it to other nets. Each group's gates
+therefore stand fixed in runs, two sites apart, with a tap cell at each end of
+a run and an M2 routing blockage in every gap, so that no other net's M2 wire
+runs over a gate; the flip-flops follow each run, also fixed. A group takes
+two rows at the top and three in the partition, and moves by whole sites
+until it keeps clear of the grid's via stacks, by 1.0 um at the top and
+0.5 um in the partition. The blockages are not drawn in the GDS, and a fix
+that takes a spare may route over them. ``make spare-access`` routes a short
+net from every spare pin of each routed base at once, on the ECO's layers,
+and fails on any pin that cannot be reached.
 
 * In the partition the groups cover the box that holds 90% of the difference
   lanes' and the write path's registers, in a grid of 3 by 4 with the groups
@@ -438,6 +447,105 @@ queue 788, the register file 763, the two skid buffers 1,407 and the ring node
 323. Of the cells 6,325 are registers. Layout adds 504 spare cells, 1,471
 hold buffers, 607 clock tree cells, 1,885 repair and port buffers and 137 tie
 cells.
+
+The 1.25 GHz grade
+------------------
+
+The block also comes as a second speed grade with ``core_clk`` at 0.800 ns.
+The grade has the function of release 1.2, with ``STATUS.weights_overrun``
+made in gates rather than on spare cells, and the same modules, ports,
+outline, pin positions and supply bumps as the 1.1 GHz block, so a chip takes
+either grade without a change to its netlist or floorplan. Both levels keep
+their spare groups. Only the sign-off configurations, the build folders and
+the hand-off folder carry the suffix ``_1250mhz``.
+
+The grade is built from its own copy of the sources: the frozen tree, then the
+patch in ``eco/overrun/``, then the grade's own patch in ``grades/1250mhz/``.
+The ECO's copy never sees the grade's patch, so release 1.2 rebuilds as it was
+signed off.
+
+Budgets at 0.800 ns
+~~~~~~~~~~~~~~~~~~~
+
+The uncertainty, corners and derates are those of the base. The stream delays
+are the pixel fabric's own and do not scale with the period, so less of each
+period is left inside the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - budget
+     - outside the block
+     - inside at 0.909 ns
+     - inside at 0.800 ns
+   * - reconstruction inputs
+     - 410 ps
+     - 472 ps
+     - 363 ps
+   * - current-block inputs
+     - 365 ps
+     - 517 ps
+     - 408 ps
+   * - result outputs
+     - 455 ps
+     - 427 ps
+     - 318 ps
+   * - register ring, in and out
+     - 4.0 ns of 10 ns
+     - 6.0 ns
+     - 6.0 ns
+   * - scan ports, 40% of the period
+     - 320 ps
+     - 518 ps
+     - 453 ps
+
+The inside figures are the period less the outside delay and the 27 ps setup
+uncertainty. At the partition's boundary the top takes 440 ps of the 800 ps
+for its clock-to-output and the wire along the spine, and the partition keeps
+360 ps for its pin-to-register and register-to-pin paths, against 500 and
+409 ps at 0.909 ns. The reset pins keep a bound of one core period, 800 ps.
+
+The ring node loads the request's address, write flag and data at least one
+ring cycle before it raises ``request``, and the register file acts on them
+only at the second core edge after its synchronizer's first stage has taken
+``request``. The handshake therefore allows the held word two core cycles,
+1,600 ps. The grade bounds the crossing at one core cycle, 800 ps, as the base
+does at 909 ps, which leaves a cycle of margin. The read data and error flag
+that cross back to the ring are bounded by one core period as well.
+
+Clock-gate enables at the stream ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each input stream enters a two-entry skid buffer whose entries are clocked
+through clock gates. In the frozen sources the gates' enables include the
+stream's valid pin. A clock gate's clock pin sees the edge about 140 ps before
+the mean arrival at the flip-flops, which the port budgets count from, and its
+setup is about 70 ps. At 0.800 ns the placed top with its clock tree missed by
+60.6 ps from ``recon_valid`` into the tail entry's gate after repair, and the
+routed top met it by 0.2 ps with every cell on the path SLVT. The grade's
+patch takes the valid pin out of both enables: an entry's gate opens whenever
+the entry may take new data, and an empty entry then takes the pins' data in
+every cycle, which is read only once the same push sets its valid bit. The
+valid pins then reach only flip-flops. What is seen at the ports, the
+latencies and the throughput do not change.
+
+Sizes of the grade
+~~~~~~~~~~~~~~~~~~
+
+The grade's partition synthesizes to 12,179 cells and places 14,107 standard
+cells, 1.4% of them SLVT; its top synthesizes to 15,651 cells and places
+21,140, 9.4% SLVT, against 12,249 and 14,321, and 15,452 and 20,125 at
+1.1 GHz. The partition fills the fixed outline at 52.0% at the floorplan.
+
+Drop-in rule
+~~~~~~~~~~~~
+
+The grade's top has the base's outline (408.780 x 212.220 um), port order,
+pin shapes and positions on the south and west edges, and supply bump shapes;
+``make grade-drop-in`` compares its final DEF with the base's and fails on any
+difference. The partition keeps its outline of 99.036 x 92.340 um, and its
+macro and pin placement may differ from the base's.
 
 RTL freeze
 ----------

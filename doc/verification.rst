@@ -143,6 +143,10 @@ Other checks
    * - ``make spare-cells``
      - every spare of both levels in the layout of every stage from global
        placement on, counted by role; a copy without one spare must fail
+   * - ``make spare-access``
+     - every spare pin of both routed bases reached by a short net of its own,
+       all routed at once on M2 to M4; a copy of the top with a wire drawn
+       over ``spare_8_oa21_0/A2`` must fail there
    * - ``make overrun-test``
      - the overrun run fails on the frozen sources and passes on the patched
        copy
@@ -156,6 +160,45 @@ Other checks
    * - ``make overrun-spares``
      - the spares that the ECO takes and leaves, the masks that it changes
        and the nets that it reroutes
+
+The ECO's own checks also hold every patch wire to the clock rule's spacing
+from the clock wires (``make eco-clock-spacing``, which fails on a copy with
+one patch segment moved beside a clock wire), run scan shift through every
+chain of the ECO's routed netlist (``make overrun-scan-shift``), and look for
+unknown control outputs after reset on the patched sources, the patched
+synthesis and the ECO's routed netlist (``make overrun-x-after-reset``).
+
+The 1.25 GHz grade
+------------------
+
+The grade is judged by release 1.2's testbench: the frozen testbench with the
+testbench and model change of ``eco/overrun/``, overrun case included, on the
+grade's copy of the sources. Its sign-off configurations run the bench,
+coverage and mutants on that copy, and ``make grade-checks`` runs every own
+check of the base on the grade's layouts and netlists, with the drop-in check
+beside them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - command
+     - checks
+   * - ``make grade-checks``
+     - scan shift, reset unknowns, flat timing and drop, targets, latencies on
+       the routed netlists, block figures, the bump rule, cell counts,
+       supply landings and spares, all on the grade's builds
+   * - ``make grade-drop-in``
+     - the grade top's outline, port order, pin shapes and supply bump shapes
+       against the base's; a copy with ``recon_valid`` moved by 0.144 um must
+       fail
+   * - ``make grade-path-groups``
+     - the worst setup slack by class of path at a stage of both levels, a
+       report and no check
+
+The latency check's RTL run uses the frozen sources, which the grade's patch
+leaves cycle for cycle the same at the ports; the grade's latencies are
+measured on its routed netlists.
 
 Timing sweeps
 -------------

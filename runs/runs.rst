@@ -260,6 +260,66 @@ timing at that stage unless the row says sign-off. Area is the die.
      - 
      - 0
      - 408.8 x 212.2 um
+   * - G1
+     - both, 1.25 GHz
+     - 50996da
+     - placed trial, then routed with the grade's patch (sign-off timing only)
+     - +73.5 (top, sign-off)
+     - 0
+     - +5.5
+     - 
+     - 0
+     - 408.8 x 212.2 um
+   * - P9
+     - partition
+     - 67063ab
+     - sign-off (PASS, recorded), spare groups in fenced runs
+     - +172.3
+     - 0
+     - +3.9
+     - 8 tracks over reserve, none over capacity
+     - 0
+     - 99.0 x 92.3 um
+   * - T9
+     - top
+     - 67063ab
+     - sign-off (PASS, recorded)
+     - +88.9
+     - 0
+     - +5.5
+     - 1,764 tracks over reserve, none over capacity
+     - 0
+     - 408.8 x 212.2 um
+   * - E2
+     - top, ECO
+     - 67063ab
+     - sign-off of the ECO ``overrun`` rerouted at the clock rule's spacing (PASS, recorded)
+     - +88.9
+     - 0
+     - +5.5
+     - 
+     - 0
+     - 408.8 x 212.2 um
+   * - G2
+     - partition, 1.25 GHz
+     - 67063ab
+     - sign-off (PASS, recorded)
+     - +67.9
+     - 0
+     - +5.0
+     - 3 tracks over reserve, none over capacity
+     - 0
+     - 99.0 x 92.3 um
+   * - G2
+     - top, 1.25 GHz
+     - 67063ab
+     - sign-off (PASS, recorded)
+     - +41.1
+     - 0
+     - +10.6
+     - 2,533 tracks over reserve, none over capacity
+     - 0
+     - 408.8 x 212.2 um
 
 Records
 -------
@@ -284,3 +344,8 @@ Records
 * P8, T8: both levels rebuilt with spare cells
 * E1: the weights-overrun field as a metal-only ECO on the top
 * F4, R3, H3: release 1.2 from a fresh clone
+* G1: placed trial of the 1.25 GHz grade, and what closed it
+* S2: every spare pin within the router's reach
+* E2: the ECO rerouted at the clock rule's spacing, on the new base
+* G2: the 1.25 GHz grade signed off
+* P9, T9, E2, G2: release 1.3 in the working tree

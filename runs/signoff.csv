@@ -1,47 +1,77 @@
 name,figure,value
 boomslang,bench_candidates_per_cycle,8
 boomslang,bench_cycles_per_mb,1083.6
-boomslang,cell_area_um2,3776.48
+boomslang,cell_area_um2,3759.19
 boomslang,core_area_um2,47377.8
 boomslang,cycles_per_macroblock_at_8,1083.6
 boomslang,die_area_um2,86751.3
 boomslang,excepted_endpoints,348
 boomslang,exceptions,14
-boomslang,hold_slack_ns,0.002801
+boomslang,hold_slack_ns,0.0055
 boomslang,max_delays_ns,0.909
 boomslang,period_ns,0.909
-boomslang,power_mw,258.907
-boomslang,setup_slack_ns,0.08901
+boomslang,power_mw,260.593
+boomslang,setup_slack_ns,0.088928
 boomslang,synth_cells,15452
-boomslang,timed_endpoints,29882
-boomslang,wire_length_um,324410
+boomslang,timed_endpoints,30026
+boomslang,wire_length_um,325473
+boomslang_1250mhz,bench_candidates_per_cycle,8
+boomslang_1250mhz,bench_cycles_per_mb,1083.6
+boomslang_1250mhz,cell_area_um2,3858.22
+boomslang_1250mhz,core_area_um2,47377.8
+boomslang_1250mhz,cycles_per_macroblock_at_8,1083.6
+boomslang_1250mhz,die_area_um2,86751.3
+boomslang_1250mhz,excepted_endpoints,364
+boomslang_1250mhz,exceptions,14
+boomslang_1250mhz,hold_slack_ns,0.010554
+boomslang_1250mhz,max_delays_ns,0.8
+boomslang_1250mhz,period_ns,0.8
+boomslang_1250mhz,power_mw,294.989
+boomslang_1250mhz,setup_slack_ns,0.041147
+boomslang_1250mhz,synth_cells,15651
+boomslang_1250mhz,timed_endpoints,30042
+boomslang_1250mhz,wire_length_um,333645
 boomslang_overrun,bench_candidates_per_cycle,8
 boomslang_overrun,bench_cycles_per_mb,1083.6
-boomslang_overrun,cell_area_um2,3776.48
+boomslang_overrun,cell_area_um2,3759.19
 boomslang_overrun,core_area_um2,47377.8
 boomslang_overrun,cycles_per_macroblock_at_8,1083.6
 boomslang_overrun,die_area_um2,86751.3
 boomslang_overrun,excepted_endpoints,364
 boomslang_overrun,exceptions,14
-boomslang_overrun,hold_slack_ns,0.002801
+boomslang_overrun,hold_slack_ns,0.0055
 boomslang_overrun,max_delays_ns,0.909
 boomslang_overrun,period_ns,0.909
-boomslang_overrun,power_mw,260.866
-boomslang_overrun,setup_slack_ns,0.08901
+boomslang_overrun,power_mw,260.595
+boomslang_overrun,setup_slack_ns,0.088928
 boomslang_overrun,synth_cells,15437
 boomslang_overrun,timed_endpoints,30034
-boomslang_overrun,wire_length_um,325426
+boomslang_overrun,wire_length_um,326475
 search_partition,bench_candidates_per_cycle,8
 search_partition,bench_cycles_per_mb,1083.6
-search_partition,cell_area_um2,2540.83
+search_partition,cell_area_um2,2555.41
 search_partition,core_area_um2,4986.59
 search_partition,die_area_um2,9144.98
 search_partition,excepted_endpoints,0
 search_partition,exceptions,2
-search_partition,hold_slack_ns,0.002971
+search_partition,hold_slack_ns,0.003934
 search_partition,period_ns,0.909
-search_partition,power_mw,31.8727
-search_partition,setup_slack_ns,0.172477
+search_partition,power_mw,31.9882
+search_partition,setup_slack_ns,0.172345
 search_partition,synth_cells,12249
-search_partition,timed_endpoints,16068
-search_partition,wire_length_um,112110
+search_partition,timed_endpoints,16116
+search_partition,wire_length_um,111386
+search_partition_1250mhz,bench_candidates_per_cycle,8
+search_partition_1250mhz,bench_cycles_per_mb,1083.6
+search_partition_1250mhz,cell_area_um2,2543.69
+search_partition_1250mhz,core_area_um2,4986.59
+search_partition_1250mhz,die_area_um2,9144.98
+search_partition_1250mhz,excepted_endpoints,0
+search_partition_1250mhz,exceptions,2
+search_partition_1250mhz,hold_slack_ns,0.005033
+search_partition_1250mhz,period_ns,0.8
+search_partition_1250mhz,power_mw,36.1589
+search_partition_1250mhz,setup_slack_ns,0.067946
+search_partition_1250mhz,synth_cells,12179
+search_partition_1250mhz,timed_endpoints,16116
+search_partition_1250mhz,wire_length_um,113252
