@@ -38,8 +38,7 @@ fixed spare flops. The core clock's insertion at SS rose from 332.6 to
 348.8 ps at the top with the new spare groups and hold repair, and the ECO
 adds 0.2 ps to it, against 3.4 ps in E1.
 
-Not run for this release: ``make signoff`` and ``make release`` from a fresh
-clone with an empty build folder, and ``make handoff handoff-check``. The
-session's time ran out after the whole runs and the own checks. The release
-runs, which apply the release bars to the same layouts, were not run either.
+``make signoff`` and ``make release`` from a fresh clone with an empty build
+folder, and ``make handoff handoff-check``, ran afterwards and are recorded
+as F5, R4 and H4.
 CI ran at commit 67063ab: 13 of 13 steps passed (``.ci/run`` with an empty ``HOME`` in a fresh clone), among them the lock, design and bench checks of both grade configurations.

@@ -320,6 +320,26 @@ timing at that stage unless the row says sign-off. Area is the die.
      - 2,533 tracks over reserve, none over capacity
      - 0
      - 408.8 x 212.2 um
+   * - F5
+     - both, ECO, 1.25 GHz
+     - bb5d8ce
+     - ``make signoff`` from a fresh clone (five PASS, 38 own checks pass)
+     - +88.9; +41.1 (grade)
+     - 0
+     - +5.5; +10.6 (grade)
+     - 
+     - 0
+     - 408.8 x 212.2 um
+   * - R4
+     - both, ECO, 1.25 GHz
+     - bb5d8ce
+     - release runs (five PASS, released)
+     - +88.9; +41.1 (grade)
+     - 0
+     - +5.5; +10.6 (grade)
+     - 
+     - 0
+     - 408.8 x 212.2 um
 
 Records
 -------
@@ -349,3 +369,4 @@ Records
 * E2: the ECO rerouted at the clock rule's spacing, on the new base
 * G2: the 1.25 GHz grade signed off
 * P9, T9, E2, G2: release 1.3 in the working tree
+* F5, R4, H4: release 1.3 from a fresh clone
