@@ -90,3 +90,8 @@ max = 1100
 figure = "die_area_um2"
 min = 86751
 max = 86752
+
+# power of the block on the sustained workload, within about 2% of the 1.1 GHz block
+[[goal]]
+figure = "power_mw"
+max = 265.5

@@ -37,3 +37,9 @@ top_supply_layer = "M6"
 figure = "die_area_um2"
 min = 9144
 max = 9146
+
+# power on the sustained workload; eight partitions at this figure and the
+# top's own 5.7 mW stay within the block's goal
+[[goal]]
+figure = "power_mw"
+max = 32.4
