@@ -1,3 +1,6 @@
 # Search partition settings of the 1.25 GHz grade
 
-# The partition closes at 0.800 ns with the base's settings.
+# Clock tree
+# Each SRAM's own clock gate goes this far beyond the pin edge, in um, just
+# past the macro's clock buffer.
+set sram_gate_offset 4.5
