@@ -295,6 +295,6 @@ include flow/grade.mk
 include flow/handoff.mk
 
 # Flat static IR drop, block figures and latencies on the routed netlists
--include scripts/flat_ir.mk
--include scripts/figures.mk
--include scripts/latency.mk
+include scripts/flat_ir.mk
+include scripts/figures.mk
+include scripts/latency.mk

@@ -95,17 +95,37 @@ signoff-overrun: layout-overrun
 	signoff run signoff/boomslang_overrun.toml -D partition=$(PARTITION) -D top=$(TOP) -D eco=$(ECO) \
 		-j $(SIGNOFF_JOBS) --out build/signoff/boomslang_overrun
 
+# Files of the ECO's sign-off run
+# The checks of the routed ECO take its netlist and DEF from its run, and the
+# partition's and the base top's from theirs, as scripts/checks.mk does.
+# eco-cones and overrun-x-after-reset also read the synthesized netlists,
+# overrun-spares the stages' DEFs, and eco-clock-spacing the ECO stage's list
+# of rerouted nets, of which the run keeps no copy.
+ECO_RUN ?= build/signoff/boomslang_overrun
+ECO_NETLIST = $(call signed_file,$(ECO_RUN),$(ECO),netlist)
+ECO_DEF = $(call signed_file,$(ECO_RUN),$(ECO),def)
+
+# The second run takes a copy of the ECO's run with one input of a cell tied
+# low in its netlist, and must fail on that file.
+TIE_INPUT := !done && / \(\.A\([^)]+\)/ { sub(/\(\.A\([^)]+\)/, "(.A(1\047b0)"); done = 1 } { print }
+
+.PHONY: overrun-signed-inputs
+overrun-signed-inputs:
+	scripts/signed_files.py $(CHECK_PARTITION_RUN) $(PARTITION) netlist def spef-ss spef-ff
+	scripts/signed_files.py $(CHECK_TOP_RUN) $(TOP) netlist
+	$(call signed_inputs,$(ECO_RUN),$(ECO),$(ECO)/checks/signed_inputs/tied_input,layout/final.v,TIE_INPUT)
+
 # The overrun case on the routed netlists, with the partitions' sources: it
 # fails on the base and passes on the ECO
-overrun-netlist: $(ECO)/final.odb $(ECO)/tree.done
+overrun-netlist: $(ECO)/tree.done
 	SIMULATOR="$(check_simulator)" CELL_LIBS="$(CHECK_CELL_LIBS)" scripts/eco_test.sh overrun_base_netlist fail \
-		$(ECO_TREE)/rtl $(ECO_TREE) "$(OVERRUN_CASE)" $(TOP)/final.v
+		$(ECO_TREE)/rtl $(ECO_TREE) "$(OVERRUN_CASE)" $(CHECK_TOP_NETLIST)
 	SIMULATOR="$(check_simulator)" CELL_LIBS="$(CHECK_CELL_LIBS)" scripts/eco_test.sh overrun_netlist pass \
-		$(ECO_TREE)/rtl $(ECO_TREE) "$(OVERRUN_CASE)" $(ECO)/final.v
+		$(ECO_TREE)/rtl $(ECO_TREE) "$(OVERRUN_CASE)" $(ECO_NETLIST)
 
 # Both latencies on the ECO's routed netlist with the routed partitions
-overrun-latency: $(ECO)/final.odb
-	$(MAKE) --no-print-directory latency-netlist LATENCY_TOP_NETLIST=$(ECO)/final.v
+overrun-latency:
+	$(MAKE) --no-print-directory latency-netlist LATENCY_TOP_NETLIST=$(ECO_NETLIST)
 
 # Flat timing of the ECO'd top with its partitions, on extracted parasitics
 overrun-flat-timing:
@@ -115,16 +135,16 @@ overrun-flat-timing:
 # Scan shift through every chain of the ECO's routed netlist with the routed
 # partitions, and the control outputs after reset on the patched sources, the
 # patched synthesis and the ECO's routed netlist
-overrun-scan-shift: $(ECO)/final.odb
+overrun-scan-shift:
 	CHECKS_DIR=$(ECO)/checks SIMULATOR="$(check_simulator)" CELL_LIBS="$(CHECK_CELL_LIBS)" \
-		scripts/scan_shift.sh top $(ECO)/final.v "$(CHECK_PARTITION_NETLIST)"
+		scripts/scan_shift.sh top "$(ECO_NETLIST)" "$(CHECK_PARTITION_NETLIST)"
 
-overrun-x-after-reset: $(ECO)/synth.v $(ECO)/final.odb $(ECO)/tree.done
+overrun-x-after-reset: $(ECO)/synth.v $(ECO)/tree.done
 	CHECKS_DIR=$(ECO)/checks SIMULATOR="$(check_simulator)" scripts/x_after_reset.sh rtl $(ECO_TREE)/rtl
 	CHECKS_DIR=$(ECO)/checks SIMULATOR="$(check_simulator)" CELL_LIBS="$(CHECK_CELL_LIBS)" \
 		scripts/x_after_reset.sh netlist $(ECO)/synth.v $(ECO_TREE)/rtl
 	CHECKS_DIR=$(ECO)/checks/routed SIMULATOR="$(check_simulator)" CELL_LIBS="$(CHECK_CELL_LIBS)" \
-		scripts/x_after_reset.sh netlist $(ECO)/final.v $(ECO_TREE)/rtl
+		scripts/x_after_reset.sh netlist "$(ECO_NETLIST)" $(ECO_TREE)/rtl
 
 # Patch wires against the clock tree's rule
 # Every patch wire must keep the clock rule's spacing from the clock wires
@@ -134,10 +154,10 @@ overrun-x-after-reset: $(ECO)/synth.v $(ECO)/final.odb $(ECO)/tree.done
 CLOCK_SPACING_DIR = $(ECO)/clock_spacing
 CLOCK_SPACING_CHECK = scripts/check_eco_clock_spacing.py --rerouted $(ECO)/final.nets --lef $(TECH_LEF)
 
-eco-clock-spacing: $(ECO)/final.odb
+eco-clock-spacing:
 	mkdir -p $(CLOCK_SPACING_DIR)
-	$(CLOCK_SPACING_CHECK) $(ECO)/final.def | tee $(CLOCK_SPACING_DIR)/check.log
-	$(CLOCK_SPACING_CHECK) $(ECO)/final.def --plant $(CLOCK_SPACING_DIR)/moved.def > $(CLOCK_SPACING_DIR)/plant.log
+	$(CLOCK_SPACING_CHECK) "$(ECO_DEF)" | tee $(CLOCK_SPACING_DIR)/check.log
+	$(CLOCK_SPACING_CHECK) "$(ECO_DEF)" --plant $(CLOCK_SPACING_DIR)/moved.def > $(CLOCK_SPACING_DIR)/plant.log
 	if $(CLOCK_SPACING_CHECK) $(CLOCK_SPACING_DIR)/moved.def > $(CLOCK_SPACING_DIR)/moved.log; then \
 		echo "eco-clock-spacing: FAIL the copy with a moved segment passed, see $(CLOCK_SPACING_DIR)/moved.log"; exit 1; fi
 	sed -n 's/^eco-clock-spacing: expect: //p' $(CLOCK_SPACING_DIR)/plant.log > $(CLOCK_SPACING_DIR)/expected.txt
@@ -150,8 +170,8 @@ eco-clock-spacing: $(ECO)/final.odb
 OVERRUN_FLAT_IR_DIR := build/flat_ir_overrun
 
 overrun-flat-ir:
-	$(MAKE) --no-print-directory flat-ir FLAT_IR_DIR=$(OVERRUN_FLAT_IR_DIR) FLAT_IR_TOP_DEF=$(ECO)/final.def \
-		FLAT_IR_TOP_POWER=build/signoff/boomslang_overrun/power/instances.tsv
+	$(MAKE) --no-print-directory flat-ir FLAT_IR_DIR=$(OVERRUN_FLAT_IR_DIR) FLAT_IR_TOP_DEF=$(ECO_DEF) \
+		FLAT_IR_TOP_POWER=$(ECO_RUN)/power/instances.tsv
 
 # Spares that the ECO takes and leaves, the masks that it changes, and its
 # supply grid where the top joins the partitions
@@ -163,17 +183,18 @@ overrun-spares: $(ECO)/final.odb
 	@echo "overrun: $$(tail -n 1 $(ECO)/final.nets | sed 's/^# //')"
 
 overrun-supply-grid:
-	$(MAKE) --no-print-directory supply-grid CHECK_TOP_DEF=$(ECO)/final.def
+	$(MAKE) --no-print-directory supply-grid CHECK_TOP_DEF=$(ECO_DEF)
 
 # Every own check of the ECO, on to the end after a failure
-ECO_CHECKS := eco-cones overrun-test overrun-netlist overrun-latency overrun-flat-timing overrun-flat-ir overrun-spares \
-	overrun-supply-grid eco-clock-spacing overrun-scan-shift overrun-x-after-reset
+ECO_CHECKS := overrun-signed-inputs eco-cones overrun-test overrun-netlist overrun-latency overrun-flat-timing \
+	overrun-flat-ir overrun-spares overrun-supply-grid eco-clock-spacing overrun-scan-shift overrun-x-after-reset
 
 eco-checks:
 	@failed=; \
 	for check in $(ECO_CHECKS); do \
 		echo "eco-checks: $$check"; \
-		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+		$(MAKE) --no-print-directory $(CHECK_KEEP) -o $(ECO)/final.odb -o $(ECO)/synth.v $$check \
+			|| failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "eco-checks: FAILED:$$failed"; exit 1; fi; \
 	echo "eco-checks: all $(words $(ECO_CHECKS)) passed"

@@ -7,24 +7,27 @@ CHECKS_DIR := build/checks$(GRADE)
 export CHECKS_DIR
 CHECK_CELL_LIBS := $(call cell_libs,LVT,SS) $(call cell_libs,SLVT,SS)
 
-# Latest layout file of a level
-# The final stage is taken where it exists, since a stage whose inputs did not
-# change is not rewritten and may be older than the one before it. Otherwise
-# stages are taken in order while each is newer than the one before. The
-# sign-off run's copy is taken unless the flow's file is newer.
-# $(1): level folder, $(2): sign-off run's name, $(3): extension
-latest_layout = $(shell last=; \
-	for file in $(wildcard $(1)/[0-9]_*.$(3)); do \
-		if [ -z "$$last" ] || ! [ "$$last" -nt "$$file" ]; then last=$$file; else break; fi; \
-	done; \
-	if [ -f $(1)/final.$(3) ]; then last=$(1)/final.$(3); fi; \
-	signed=build/signoff/$(2)/layout/final.$(3); \
-	if [ -f $$signed ] && ! [ "$$last" -nt $$signed ]; then echo $$signed; else echo $$last; fi)
+# Files of the sign-off runs
+# Each check of a final layout takes the netlist, DEF and parasitics of the
+# level's whole sign-off run, and fails where the run's copy differs from the
+# level's own file or is missing. scan-shift-partition, scan-shift-top and
+# latency-netlist read the netlists; check-targets, supply-grid and flat-ir
+# the DEFs; figures all three; flat-timing takes the same files itself.
+# placed-cells and spare-access read the level's final.def once signed-layouts
+# has matched it. x-after-reset reads the synthesized top, spare-cells every
+# stage from global placement, and check-targets the floorplan too.
+# $(1): sign-off run, $(2): level folder, $(3): netlist, def, spef-ss or spef-ff
+signed_file = $(shell scripts/signed_files.py $(1) $(2) $(3))$(if $(filter 0,$(.SHELLSTATUS)),,$(error \
+	checks: no $(3) of $(2) from $(1)))
 
-CHECK_PARTITION_NETLIST ?= $(call latest_layout,$(PARTITION),$(PARTITION_NAME),v)
-CHECK_TOP_NETLIST ?= $(call latest_layout,$(TOP),$(TOP_NAME),v)
-CHECK_PARTITION_DEF ?= $(call latest_layout,$(PARTITION),$(PARTITION_NAME),def)
-CHECK_TOP_DEF ?= $(call latest_layout,$(TOP),$(TOP_NAME),def)
+CHECK_PARTITION_RUN ?= build/signoff/$(PARTITION_NAME)
+CHECK_TOP_RUN ?= build/signoff/$(TOP_NAME)
+CHECK_PARTITION_NETLIST ?= $(call signed_file,$(CHECK_PARTITION_RUN),$(PARTITION),netlist)
+CHECK_TOP_NETLIST ?= $(call signed_file,$(CHECK_TOP_RUN),$(TOP),netlist)
+CHECK_PARTITION_DEF ?= $(call signed_file,$(CHECK_PARTITION_RUN),$(PARTITION),def)
+CHECK_TOP_DEF ?= $(call signed_file,$(CHECK_TOP_RUN),$(TOP),def)
+CHECK_PARTITION_SPEF ?= $(call signed_file,$(CHECK_PARTITION_RUN),$(PARTITION),spef-ss)
+CHECK_TOP_SPEF ?= $(call signed_file,$(CHECK_TOP_RUN),$(TOP),spef-ss)
 CHECK_SYNTH_NETLIST ?= $(TOP)/synth.v
 
 .PHONY: latency checks scan-shift-partition scan-shift-top x-after-reset flat-timing flat-timing-trial check-targets
@@ -34,17 +37,61 @@ latency:
 	scripts/latency.sh 5 9
 
 # Every own check of the final layouts, on to the end after a failure
-OWN_CHECKS := scan-shift-partition scan-shift-top x-after-reset flat-timing flat-ir check-targets \
+OWN_CHECKS := signed-inputs scan-shift-partition scan-shift-top x-after-reset flat-timing flat-ir check-targets \
 	latency-netlist figures check-feed-map placed-cells supply-grid spare-cells spare-access
+
+# Keep make from remaking a layout or a synthesis for a check, since the
+# checks judge what the sign-off runs judged.
+CHECK_KEEP := $(foreach file,$(PARTITION)/final.odb $(TOP)/final.odb $(PARTITION)/synth.v $(TOP)/synth.v,-o $(file))
 
 checks:
 	@failed=; \
 	for check in $(OWN_CHECKS); do \
 		echo "checks: $$check"; \
-		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+		$(MAKE) --no-print-directory $(CHECK_KEEP) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks: FAILED:$$failed"; exit 1; fi; \
 	echo "checks: all $(words $(OWN_CHECKS)) passed"
+
+# Files that the checks take from each level's sign-off run
+# The second run takes a copy of the partition's run with one cell moved by a
+# site in its DEF, and must fail on that file.
+SIGNED_DIR := $(CHECKS_DIR)/signed_inputs
+MOVE_CELL := !done && /^ *- _[0-9]+_ .* PLACED \( / { match($$0, / PLACED \( [0-9]+/); \
+	$$0 = substr($$0, 1, RSTART - 1) " PLACED ( " (substr($$0, RSTART + 10, RLENGTH - 10) + 54) substr($$0, RSTART + RLENGTH); \
+	done = 1 } { print }
+
+# $(1): sign-off run, $(2): level folder, $(3): scratch copy, $(4): file to change, $(5): name of the awk edit
+define signed_inputs
+	scripts/signed_files.py $(1) $(2) netlist def spef-ss spef-ff
+	@echo "signed-inputs: changing $(4) in a copy of $(1)"
+	rm -rf $(3)
+	mkdir -p $(3)/layout $(3)/parasitics
+	for file in report.json layout/final.v layout/final.def parasitics/SS.spef parasitics/FF.spef; do \
+		[ $$file = $(4) ] || ln -s $(abspath $(1))/$$file $(3)/$$file; \
+	done
+	awk '$($(5))' $(1)/$(4) > $(3)/$(4)
+	diff $(1)/$(4) $(3)/$(4) > $(3).diff || true
+	test "$$(grep -c '^[<>]' $(3).diff)" -eq 2
+	if scripts/signed_files.py $(3) $(2) netlist def spef-ss spef-ff > $(3).log 2>&1; then \
+		echo "signed-inputs: FAIL the copy with $(4) changed passed, see $(3).log"; exit 1; fi
+	grep -q "^signed: FAIL  $(3)/$(4) differs from $(2)/final" $(3).log || \
+		{ echo "signed-inputs: FAIL the copy did not fail on $(3)/$(4), see $(3).log"; exit 1; }
+	@echo "signed-inputs: the copy fails as it must: $$(grep '^signed: FAIL' $(3).log | cut -c1-200)"
+endef
+
+.PHONY: signed-inputs signed-layouts
+signed-inputs:
+	scripts/signed_files.py $(CHECK_TOP_RUN) $(TOP) netlist def spef-ss spef-ff
+	$(call signed_inputs,$(CHECK_PARTITION_RUN),$(PARTITION),$(SIGNED_DIR)/moved_cell,layout/final.def,MOVE_CELL)
+
+# Both final DEFs against their runs, for placed-cells and spare-access, whose
+# rules read the levels' own files
+signed-layouts:
+	scripts/signed_files.py $(CHECK_PARTITION_RUN) $(PARTITION) def > /dev/null
+	scripts/signed_files.py $(CHECK_TOP_RUN) $(TOP) def > /dev/null
+
+placed-cells spare-access: signed-layouts
 
 # Scan shift through every chain of each level
 scan-shift-partition:

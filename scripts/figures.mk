@@ -2,18 +2,14 @@
 
 FIGURES_DIR := build/figures$(GRADE)
 
-# Final file of a level
-# The sign-off run's copy is taken unless the level's own layout is newer.
-# $(1): level, $(2): file in the run, $(3): file in the level's folder
-figure_input = $(shell signed=build/signoff/$(1)/$(2); \
-	if [ -f $$signed ] && ! [ $(3) -nt $$signed ]; then echo $$signed; else echo $(3); fi)
-
-FIGURE_PARTITION_NETLIST ?= $(call figure_input,$(PARTITION_NAME),layout/final.v,$(PARTITION)/final.v)
-FIGURE_PARTITION_SPEF ?= $(call figure_input,$(PARTITION_NAME),parasitics/SS.spef,$(PARTITION)/final.spef)
-FIGURE_PARTITION_DEF ?= $(call figure_input,$(PARTITION_NAME),layout/final.def,$(PARTITION)/final.def)
-FIGURE_TOP_NETLIST ?= $(call figure_input,$(TOP_NAME),layout/final.v,$(TOP)/final.v)
-FIGURE_TOP_SPEF ?= $(call figure_input,$(TOP_NAME),parasitics/SS.spef,$(TOP)/final.spef)
-FIGURE_TOP_DEF ?= $(call figure_input,$(TOP_NAME),layout/final.def,$(TOP)/final.def)
+# Netlists, DEFs and slow parasitics of the levels' sign-off runs, as
+# scripts/checks.mk takes them; the power comes from the same runs
+FIGURE_PARTITION_NETLIST ?= $(CHECK_PARTITION_NETLIST)
+FIGURE_PARTITION_SPEF ?= $(CHECK_PARTITION_SPEF)
+FIGURE_PARTITION_DEF ?= $(CHECK_PARTITION_DEF)
+FIGURE_TOP_NETLIST ?= $(CHECK_TOP_NETLIST)
+FIGURE_TOP_SPEF ?= $(CHECK_TOP_SPEF)
+FIGURE_TOP_DEF ?= $(CHECK_TOP_DEF)
 
 # Clock slew limit of each level, from the sign-off limits where they set one
 # Left empty, every pin is held to its Liberty max_transition.
@@ -70,17 +66,13 @@ figures-clock:
 	done; \
 	exit $$failed
 
-# Power of the levels from the sign-off runs
+# Power of the levels from the sign-off runs, once their layouts match
 figures-power:
 	@mkdir -p $(FIGURES_DIR)
-	@for pair in $(PARTITION_NAME):$(PARTITION) $(TOP_NAME):$(TOP); do \
-		level=$${pair%%:*}; \
-		if [ $${pair#*:}/final.def -nt build/signoff/$$level/power/instances.tsv ]; then \
-			echo "figures: note  the power of $$level comes from a sign-off run older than its layout"; \
-		fi; \
-	done
-	scripts/power_figures.py --partition-power build/signoff/$(PARTITION_NAME)/power/instances.tsv \
-		--top-power build/signoff/$(TOP_NAME)/power/instances.tsv \
+	scripts/signed_files.py $(CHECK_PARTITION_RUN) $(PARTITION) def > /dev/null
+	scripts/signed_files.py $(CHECK_TOP_RUN) $(TOP) def > /dev/null
+	scripts/power_figures.py --partition-power $(CHECK_PARTITION_RUN)/power/instances.tsv \
+		--top-power $(CHECK_TOP_RUN)/power/instances.tsv \
 		--partition-limits signoff/$(PARTITION_NAME).limits.toml --top-limits signoff/$(TOP_NAME).limits.toml \
 		--out $(FIGURES_DIR)/power.figures
 

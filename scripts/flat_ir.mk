@@ -4,9 +4,9 @@ FLAT_IR_TOP_DEF ?= $(CHECK_TOP_DEF)
 FLAT_IR_PARTITION_DEF ?= $(CHECK_PARTITION_DEF)
 FLAT_IR_DIR ?= build/flat_ir$(GRADE)
 
-# Workload power of each level from its sign-off run
-FLAT_IR_TOP_POWER ?= build/signoff/$(TOP_NAME)/power/instances.tsv
-FLAT_IR_PARTITION_POWER ?= build/signoff/$(PARTITION_NAME)/power/instances.tsv
+# Workload power of each level from the sign-off run of its DEF
+FLAT_IR_TOP_POWER ?= $(CHECK_TOP_RUN)/power/instances.tsv
+FLAT_IR_PARTITION_POWER ?= $(CHECK_PARTITION_RUN)/power/instances.tsv
 
 # Limits of 3% at any cell and the top's 1.5% share at the partitions' M6 pins
 FLAT_IR_SUPPLY ?= 0.7
@@ -21,6 +21,8 @@ FLAT_IR_TIMEOUT ?= 60m
 
 .PHONY: flat-ir
 
+# The partition's abstract is the one that the top was built and signed off
+# with; the sign-off run keeps no copy of it.
 flat-ir: | $(PLATFORM_STAMP)
 	FLAT_IR_TOP_POWER=$(FLAT_IR_TOP_POWER) FLAT_IR_PARTITION_POWER=$(FLAT_IR_PARTITION_POWER) \
 	FLAT_IR_PARTITION_LEF=$(PARTITION)/views/search_partition.lef \

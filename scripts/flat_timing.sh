@@ -28,24 +28,29 @@ rm -rf "$folder"
 mkdir -p "$folder"
 
 # Find a level's final netlist and SPEF of each corner
-# The sign-off run's copies are taken unless the layout is newer. In the
-# estimated mode a level without them is estimated from its last placed stage.
+# The files are the level's sign-off run's, and scripts/signed_files.py fails
+# where the run's copies differ from the layout. The estimated mode is a trial
+# on a layout in progress: a level without a matching run takes its own final
+# files, or else is estimated from its last placed stage.
 # FLAT_TOP_NAME names another build of the top, such as an ECO's or a speed
 # grade's, FLAT_PARTITION_NAME another build of the partition, and
 # FLAT_SDC_NAME the top's constraints.
 find_level() {
-    local name=$1 level_dir=build/$1 signoff_dir=build/signoff/$1
+    local name=$1 level_dir=build/$1 run_dir=build/signoff/$1 files
     netlist= slow_spef= fast_spef=
-    if [ -f "$signoff_dir/layout/final.v" ] && [ -f "$signoff_dir/parasitics/SS.spef" ] \
-        && [ -f "$signoff_dir/parasitics/FF.spef" ] && ! [ "$level_dir/final.spef" -nt "$signoff_dir/parasitics/SS.spef" ]; then
-        netlist=$signoff_dir/layout/final.v
-        slow_spef=$signoff_dir/parasitics/SS.spef
-        fast_spef=$signoff_dir/parasitics/FF.spef
+    if [ "$parasitics" = extracted ]; then
+        files=$(scripts/signed_files.py "$run_dir" "$level_dir" netlist spef-ss spef-ff) || {
+            echo "flat: FAIL  no files of $name from $run_dir"
+            exit 1
+        }
+        { read -r netlist; read -r slow_spef; read -r fast_spef; } <<< "$files"
+    elif files=$(scripts/signed_files.py "$run_dir" "$level_dir" netlist spef-ss spef-ff 2> /dev/null); then
+        { read -r netlist; read -r slow_spef; read -r fast_spef; } <<< "$files"
     elif [ -f "$level_dir/final.v" ] && [ -f "$level_dir/final.spef" ]; then
         netlist=$level_dir/final.v
         slow_spef=$level_dir/final.spef
         fast_spef=$level_dir/final.spef
-    elif [ "$parasitics" = estimated ]; then
+    else
         # Take stages in order while each is newer than the one before
         local stage last=
         for stage in "$level_dir"/[0-9]_*.odb; do
@@ -67,11 +72,11 @@ find_level() {
                     exit 1
                 }
                 ;;
+            *)
+                echo "flat: FAIL  $name has no matching sign-off run and no placed stage"
+                exit 1
+                ;;
         esac
-    fi
-    if [ -z "$netlist" ]; then
-        echo "flat: FAIL  missing SPEF of $name: no $signoff_dir/parasitics/SS.spef and FF.spef, no $level_dir/final.spef"
-        exit 1
     fi
     echo "flat: $name from $netlist, $slow_spef and $fast_spef"
 }
