@@ -289,6 +289,39 @@ their plusargs (see *Boomslang-ME verification plan*).
      - low
      - Both run on the ECO's netlists in ``make eco-checks``.
      - ``make eco-checks``
+   * - 28
+     - With a clock gate in each SRAM wrapper, the six macros' clock pins sit
+       on gated nets. The tree stage compares each SRAM's clock net with
+       ``core_clk`` and stops, so the grade's partition never reaches routing
+       or the power check. Dropping the comparison alone leaves the ``ICGx1``
+       driving the 25 fF macro pin at about 268 ps of slew at SS, against the
+       60 ps limit.
+     - high
+     - The tree stage takes an SRAM clocked through a gate of its own fed from
+       ``core_clk``: the SRAM's buffer goes on the gated net beside the pin and
+       the gate beside it, as a sink of the register tree. The base's SRAMs
+       stay on ``core_clk``, and its tree stage gives the same database as in
+       release 1.3.
+     - the grade partition's tree stage and whole run; the base partition's
+       tree-stage database compared with release 1.3's (W2); the clock slew
+       check at every tree pin (``make grade-figures``)
+   * - 29
+     - The power goals disagreed: the top's own cells take 294.99 - 8 x 36.16
+       = 5.72 mW, so eight partitions at a goal of 32.5 mW give 265.72 mW and
+       miss the block's 265.5 mW.
+     - low
+     - The partition's goal is 32.4 mW.
+     - both grade configurations' whole runs (goals)
+   * - 30
+     - A gate with a test enable in ``window_bank`` or ``current_bank`` needs
+       a ``scan_en`` input, which the frozen ports seemed to forbid; tying the
+       test enable low instead would stop the macro clocks during scan shift.
+     - low
+     - The frozen ports are those of ``search_partition`` and ``boomslang``;
+       units inside a level may gain ports, and both wrappers take
+       ``scan_en``.
+     - scan shift through every chain of the grade's netlists; the drop-in
+       check
 
 Faults 12 to 15 were found when the change of supply pins and feed map was
 reviewed, before work on it began. That review also found that the south row's
@@ -307,6 +340,18 @@ it was.
 Faults 20 to 24 were found when the 1.25 GHz grade was reviewed, before work
 on it began, and faults 25 to 27 in the review of release 1.2 that preceded
 it.
+
+Faults 28 to 30 were found when the power recovery of the grade was reviewed,
+before work on it began. That review also found that the views charge
+1.345 pJ on every clock edge of both SRAMs with no condition on ``ce_in``;
+that with the workload's eight-macroblock rows the window banks are accessed
+on 3,150 of 4,334 bank-cycles, so gating every idle edge leaves about
+32.2 mW per partition; that a macro which is not accessed stays unclocked in
+a window beat, a current-store row write, an idle cycle and reset, and that
+the aligner never uses a stopped bank's held output; that the gate enables
+come from registers with about 650 ps of budget; and that a gated window bank
+still draws about 2.57 mW, 3% above the 2.5 mW that the static drop must
+take.
 
 Also noted, not shown to fail: every east-west signal of the top runs in the
 spine, an estimated 420 to 620 nets at the busiest cut, so the spine height is

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Cost of a speed grade against the base, per level, from both levels' sign-off runs and layouts."""
+"""Cost of one build of a level against another, from their sign-off runs and layouts."""
 
 import argparse
 import json
@@ -22,17 +22,29 @@ def read(path):
         fail(f"cannot read {path}: {error}")
 
 
-def slvt_share(def_path):
-    """SLVT share of the standard cells, as the targets check counts it"""
+def standard_cells(def_path):
+    """Instance names and masters of the standard cells, as the targets check counts them"""
     text = read(def_path)
     section = re.search(r"^COMPONENTS \d+ ;\n(.*?)^END COMPONENTS", text, re.M | re.S)
     if not section:
         fail(f"no COMPONENTS in {def_path}")
-    masters = re.findall(r"^\s*- \S+ (\S+)", section.group(1), re.M)
-    cells = [master for master in masters if not PHYSICAL.match(master) and not BLOCKS.match(master)]
+    components = re.findall(r"^\s*- (\S+) (\S+)", section.group(1), re.M)
+    cells = [(name, master) for name, master in components if not PHYSICAL.match(master) and not BLOCKS.match(master)]
     if not cells:
         fail(f"no standard cells in {def_path}")
-    return 100.0 * sum(1 for master in cells if master.endswith("_SL")) / len(cells)
+    return cells
+
+
+def slvt_share(cells):
+    return 100.0 * sum(1 for name, master in cells if master.endswith("_SL")) / len(cells)
+
+
+def count_named(cells, pattern):
+    return sum(1 for name, master in cells if re.match(pattern, name))
+
+
+def count_masters(cells, pattern):
+    return sum(1 for name, master in cells if re.match(pattern, master))
 
 
 def rail_drop(run, rail):
@@ -52,17 +64,27 @@ def overflow(log):
 def figures(run, layout):
     report = json.loads(read(f"{run}/report.json"))
     values = report["figures"]
-    for key in ("placed_cells", "cell_area_um2", "power_mw", "setup_slack_ns", "hold_slack_ns",
+    for key in ("placed_cells", "cell_area_um2", "power_mw", "clock_power_mw", "sequential_power_mw",
+                "combinational_power_mw", "macro_power_mw", "leakage_power_mw", "setup_slack_ns", "hold_slack_ns",
                 "clock_latency_ns", "clock_skew_ns"):
         if key not in values:
             fail(f"{run}/report.json has no figure {key}")
     tracks, short = overflow(f"{layout}/7_global_route.log")
+    cells = standard_cells(f"{run}/layout/final.def")
     return {
         "verdict": report["verdict"],
         "placed standard cells": f"{values['placed_cells']:,}",
         "cell area, um2": f"{values['cell_area_um2']:,.0f}",
-        "SLVT share of cells": f"{slvt_share(f'{run}/layout/final.def'):.1f}%",
+        "hold buffers": f"{count_named(cells, r'hold'):,}",
+        "clock tree buffers": f"{count_named(cells, r'(clkbuf|sram_clock_buffer)'):,}",
+        "clock gates": f"{count_masters(cells, r'ICG'):,}",
+        "SLVT share of cells": f"{slvt_share(cells):.1f}%",
         "power on the workload, mW (estimate)": f"{values['power_mw']:.1f}",
+        "clock power, mW": f"{values['clock_power_mw']:.2f}",
+        "sequential power, mW": f"{values['sequential_power_mw']:.2f}",
+        "combinational power, mW": f"{values['combinational_power_mw']:.2f}",
+        "macro power, mW": f"{values['macro_power_mw']:.2f}",
+        "of which leakage, mW": f"{values['leakage_power_mw']:.2f}",
         "static drop VDD (estimate)": f"{rail_drop(run, 'VDD'):.2f}%",
         "static drop VSS (estimate)": f"{rail_drop(run, 'VSS'):.2f}%",
         "setup slack at SS, ps": f"{1000 * values['setup_slack_ns']:+.1f}",
@@ -78,6 +100,8 @@ def main():
     parser.add_argument("--level", action="append", nargs=5, required=True,
                         metavar=("NAME", "BASE_RUN", "BASE_LAYOUT", "GRADE_RUN", "GRADE_LAYOUT"))
     parser.add_argument("--out", required=True)
+    parser.add_argument("--columns", nargs=2, default=("base", "grade"), metavar=("FIRST", "SECOND"))
+    parser.add_argument("--caption", default="0.909 ns base against 0.800 ns grade")
     args = parser.parse_args()
 
     lines = []
@@ -85,8 +109,8 @@ def main():
         print(f"grade-cost: {name} from {base_run} and {grade_run}")
         base = figures(base_run, base_layout)
         grade = figures(grade_run, grade_layout)
-        lines += [f".. list-table:: {name}, 0.909 ns base against 0.800 ns grade", "   :header-rows: 1",
-                  "   :widths: 40 30 30", "", "   * - figure", "     - base", "     - grade"]
+        lines += [f".. list-table:: {name}, {args.caption}", "   :header-rows: 1",
+                  "   :widths: 40 30 30", "", "   * - figure", f"     - {args.columns[0]}", f"     - {args.columns[1]}"]
         for key in base:
             lines += [f"   * - {key}", f"     - {base[key]}", f"     - {grade[key]}"]
         lines.append("")
