@@ -10,6 +10,15 @@ set top_layer [lindex [split $signal_layers -] 1]
 detailed_route -output_drc $stage_output.drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
 check_routing
 
+# Free the spare gates' upper layers again for an ECO
+if {[info exists spare_keepout_layers]} {
+    foreach obstruction [$block getObstructions] {
+        if {[[[$obstruction getBBox] getTechLayer] getName] in $spare_keepout_layers} {
+            odb::dbObstruction_destroy $obstruction
+        }
+    }
+}
+
 # Fill every gap in the rows and connect the fillers
 filler_placement $filler_cells
 check_placement -verbose
