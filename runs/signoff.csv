@@ -17,20 +17,20 @@ boomslang,timed_endpoints,30026
 boomslang,wire_length_um,325473
 boomslang_1250mhz,bench_candidates_per_cycle,8
 boomslang_1250mhz,bench_cycles_per_mb,1083.6
-boomslang_1250mhz,cell_area_um2,3858.22
+boomslang_1250mhz,cell_area_um2,3849.24
 boomslang_1250mhz,core_area_um2,47377.8
 boomslang_1250mhz,cycles_per_macroblock_at_8,1083.6
 boomslang_1250mhz,die_area_um2,86751.3
 boomslang_1250mhz,excepted_endpoints,364
 boomslang_1250mhz,exceptions,14
-boomslang_1250mhz,hold_slack_ns,0.010554
+boomslang_1250mhz,hold_slack_ns,0.012005
 boomslang_1250mhz,max_delays_ns,0.8
 boomslang_1250mhz,period_ns,0.8
-boomslang_1250mhz,power_mw,294.989
-boomslang_1250mhz,setup_slack_ns,0.041147
+boomslang_1250mhz,power_mw,262.104
+boomslang_1250mhz,setup_slack_ns,0.051993
 boomslang_1250mhz,synth_cells,15651
 boomslang_1250mhz,timed_endpoints,30042
-boomslang_1250mhz,wire_length_um,333645
+boomslang_1250mhz,wire_length_um,331570
 boomslang_overrun,bench_candidates_per_cycle,8
 boomslang_overrun,bench_cycles_per_mb,1083.6
 boomslang_overrun,cell_area_um2,3759.19
@@ -63,15 +63,15 @@ search_partition,timed_endpoints,16116
 search_partition,wire_length_um,111386
 search_partition_1250mhz,bench_candidates_per_cycle,8
 search_partition_1250mhz,bench_cycles_per_mb,1083.6
-search_partition_1250mhz,cell_area_um2,2543.69
+search_partition_1250mhz,cell_area_um2,2545.86
 search_partition_1250mhz,core_area_um2,4986.59
 search_partition_1250mhz,die_area_um2,9144.98
 search_partition_1250mhz,excepted_endpoints,0
 search_partition_1250mhz,exceptions,2
-search_partition_1250mhz,hold_slack_ns,0.005033
+search_partition_1250mhz,hold_slack_ns,0.004624
 search_partition_1250mhz,period_ns,0.8
-search_partition_1250mhz,power_mw,36.1589
-search_partition_1250mhz,setup_slack_ns,0.067946
-search_partition_1250mhz,synth_cells,12179
-search_partition_1250mhz,timed_endpoints,16116
-search_partition_1250mhz,wire_length_um,113252
+search_partition_1250mhz,power_mw,32.0898
+search_partition_1250mhz,setup_slack_ns,0.060695
+search_partition_1250mhz,synth_cells,12192
+search_partition_1250mhz,timed_endpoints,16128
+search_partition_1250mhz,wire_length_um,113196
