@@ -533,10 +533,64 @@ latencies and the throughput do not change.
 Sizes of the grade
 ~~~~~~~~~~~~~~~~~~
 
-The grade's partition synthesizes to 12,179 cells and places 14,107 standard
-cells, 1.4% of them SLVT; its top synthesizes to 15,651 cells and places
-21,140, 9.4% SLVT, against 12,249 and 14,321, and 15,452 and 20,125 at
-1.1 GHz. The partition fills the fixed outline at 52.0% at the floorplan.
+The grade's partition synthesizes to 12,192 cells and places 14,149 standard
+cells, 1.2% of them SLVT; its top synthesizes to 15,651 cells and places
+21,190, 3.9% SLVT (run G3), against 12,249 and 14,321, and 15,452 and
+20,125 at 1.1 GHz. The partition fills the fixed outline at 52.0% at the
+floorplan. Its spare gates keep M3 and M4 free above them until the detailed
+route is done, since the grade's placement took those tracks over two groups.
+
+Power of the grade
+~~~~~~~~~~~~~~~~~~
+
+A chip that takes the grade keeps the 1.1 GHz block's supply, bumps and
+thermal budget, so the grade may draw at most 32.4 mW per partition and
+265.5 mW for the block on the sustained workload, about 2% above the 1.1 GHz
+block. Eight partitions at 32.4 mW and the top's own 5.7 mW stay within the
+block's figure.
+
+Each SRAM view charges 1.345 pJ on every rising and every falling edge of the
+macro's clock pin, whether or not ``ce_in`` is set, and 0.129 mW of leakage,
+so a macro that is clocked in every cycle takes 3.49 mW at 1.25 GHz. A read
+takes three of the four window banks, since the bank past the 23 pixels is
+skipped, a window beat writes two, and about 5% of cycles carry no read. With
+the workload's rows of eight macroblocks an update averages (93 + 7 x 31) / 8
+= 38.75 beats, so over one macroblock of 1,083.6 cycles the window banks are
+accessed on 1,024 x 3 + 38.75 x 2 = 3,150 of 4,334 bank-cycles (73%) and the
+current store on 1,040 of 1,084 (96%).
+
+The grade therefore clocks each SRAM through a gate of its own in
+``window_bank`` and ``current_bank``, opened by the macro's ``ce_in``. The
+enable is decoded from the write path's registers. The gate's test enable is
+``scan_en``, so scan shift keeps every macro clock running. The gate sits
+beside the macro as a leaf of the register tree, with the macro's clock
+buffer between it and the pin. A gated macro takes its clock a little later
+than the registers that drive its inputs, which the hold repair at the fast
+corner covers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - power on the workload (estimate)
+     - ungated SRAM clocks
+     - gated SRAM clocks
+   * - one window bank
+     - 3.50 mW
+     - 2.57 to 2.59 mW
+   * - one current bank
+     - 3.53 mW
+     - 3.36 mW
+   * - one partition
+     - 36.2 mW
+     - 32.1 mW
+   * - block
+     - 295.0 mW
+     - 262.1 mW
+
+The gated figures are those of run G3. A gated window bank still draws more
+than the 2.5 mW that the static drop must take for it. All power figures rest on the typical-only SRAM views and
+their per-edge model, so they are estimates.
 
 Drop-in rule
 ~~~~~~~~~~~~

@@ -340,6 +340,86 @@ timing at that stage unless the row says sign-off. Area is the die.
      - 
      - 0
      - 408.8 x 212.2 um
+   * - W2
+     - partition, 1.25 GHz
+     - 859b4a5
+     - sign-off timing and power (SRAM gates: 32.07 mW)
+     - +46.9
+     - 0
+     - +4.4
+     - 
+     - 0
+     - 99.0 x 92.3 um
+   * - W2
+     - partition, 1.25 GHz
+     - 859b4a5 and a scratch setting
+     - sign-off timing and power (recovery after the tree: 32.13 mW, dropped)
+     - +58.7
+     - 0
+     - +3.4
+     - 
+     - 0
+     - 99.0 x 92.3 um
+   * - W2
+     - partition, 1.25 GHz
+     - 859b4a5 and a scratch stage
+     - flow's timing, sign-off power (recovery on the routed layout: 32.08 mW, dropped)
+     - +31.8
+     - 0
+     - +5.2
+     - 
+     - 0
+     - 99.0 x 92.3 um
+   * - P10
+     - partition
+     - 67063ab
+     - sign-off (PASS, recorded, figures of P9)
+     - +172.3
+     - 0
+     - +3.9
+     - 8 tracks over reserve, none over capacity
+     - 0
+     - 99.0 x 92.3 um
+   * - T10
+     - top
+     - 67063ab
+     - sign-off (PASS, recorded, figures of T9)
+     - +88.9
+     - 0
+     - +5.5
+     - 1,764 tracks over reserve, none over capacity
+     - 0
+     - 408.8 x 212.2 um
+   * - E3
+     - top with the ECO
+     - 67063ab
+     - sign-off (PASS, recorded, figures of E2)
+     - +88.9
+     - 0
+     - +5.5
+     - 
+     - 0
+     - 408.8 x 212.2 um
+   * - G3
+     - partition, 1.25 GHz
+     - df7c6a1
+     - sign-off (PASS, recorded, 32.09 mW)
+     - +60.7
+     - 0
+     - +4.6
+     - 1 track over reserve, none over capacity
+     - 0
+     - 99.0 x 92.3 um
+   * - G3
+     - top, 1.25 GHz
+     - df7c6a1
+     - sign-off (PASS, recorded, 262.1 mW)
+     - +52.0
+     - 0
+     - +12.0
+     - 2,345 tracks over reserve, none over capacity
+     - 0
+     - 408.8 x 212.2 um
 
 Records
 -------
@@ -370,3 +450,7 @@ Records
 * G2: the 1.25 GHz grade signed off
 * P9, T9, E2, G2: release 1.3 in the working tree
 * F5, R4, H4: release 1.3 from a fresh clone
+* W1: where the 1.25 GHz grade's power goes
+* W2: power recovery of the 1.25 GHz grade
+* G3: the 1.25 GHz grade within the 1.1 GHz block's power
+* P10, T10, E3, G3: release 1.4 in the working tree
