@@ -420,6 +420,26 @@ timing at that stage unless the row says sign-off. Area is the die.
      - 2,345 tracks over reserve, none over capacity
      - 0
      - 408.8 x 212.2 um
+   * - F6
+     - both, ECO, 1.25 GHz
+     - c882e6a
+     - ``make signoff`` from a fresh clone (five PASS, 41 own checks pass)
+     - +88.9; +52.0 (grade)
+     - 0
+     - +5.5; +12.0 (grade)
+     - 
+     - 0
+     - 408.8 x 212.2 um
+   * - R5
+     - both, ECO, 1.25 GHz
+     - c882e6a
+     - release runs (five PASS, released)
+     - +88.9; +52.0 (grade)
+     - 0
+     - +5.5; +12.0 (grade)
+     - 
+     - 0
+     - 408.8 x 212.2 um
 
 Records
 -------
@@ -454,3 +474,4 @@ Records
 * W2: power recovery of the 1.25 GHz grade
 * G3: the 1.25 GHz grade within the 1.1 GHz block's power
 * P10, T10, E3, G3: release 1.4 in the working tree
+* F6, R5, H5: release 1.4 from a fresh clone
