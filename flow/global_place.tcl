@@ -7,7 +7,7 @@ source flow/scan_chains.tcl
 global_placement -timing_driven -density $place_density
 
 # Place the spare groups over the difference lanes and the write path
-place_spares [list NULL [grid_points [unit_box $spare_units] $spare_pitch]]
+place_spares [list NULL [grid_points [unit_box $spare_units] $spare_pitch lanes]]
 
 # Collect the scan flops with their places
 set flops {}

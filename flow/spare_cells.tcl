@@ -28,13 +28,17 @@ proc unit_box {units} {
     return [list [lindex $xs $low] [lindex $ys $low] [lindex $xs $high] [lindex $ys $high]]
 }
 
-# Spread points over a box at about a pitch in um, one row where the box is flat
-proc grid_points {box pitch} {
-    global block
+# Spread points over a box at about a pitch in um, one row where the box is
+# flat, or in the columns and rows that the level's settings give for the place
+proc grid_points {box pitch {place ""}} {
+    global block spare_grids
     set step [expr {round($pitch * [$block getDefUnits])}]
     lassign $box x0 y0 x1 y1
     set columns [expr {max(1, int(ceil(double($x1 - $x0) / $step)))}]
     set rows [expr {max(1, int(ceil(double($y1 - $y0) / $step)))}]
+    if {[info exists spare_grids] && [dict exists $spare_grids $place]} {
+        lassign [dict get $spare_grids $place] columns rows
+    }
     set points {}
     for {set row 0} {$row < $rows} {incr row} {
         for {set column 0} {$column < $columns} {incr column} {
@@ -325,6 +329,10 @@ proc place_spares {points_by_region} {
     odb::dbStringProperty_create $block spare_plan $plan
     set total [tcl::mathop::+ {*}[dict values $plan]]
     puts "spares: [array size spare_cells_made] groups, $total cells"
+    global spare_groups
+    if {[array size spare_cells_made] != $spare_groups} {
+        stage_fail "[array size spare_cells_made] spare groups made, $spare_groups planned"
+    }
 }
 
 # Tell a spare cell's role in its group from its name, empty for another cell

@@ -27,8 +27,15 @@ proc judge {passed item detail} {
     }
 }
 
-# Take the core as the flow made it, since a DEF gives only the rows left after cutting
+# Check the outline against the planned one
 set die [$block getDieArea]
+lassign $fixed_outline planned_width planned_height
+set die_width [to_um [expr {[$die xMax] - [$die xMin]}]]
+set die_height [to_um [expr {[$die yMax] - [$die yMin]}]]
+judge [expr {abs($die_width - $planned_width) < 1e-6 && abs($die_height - $planned_height) < 1e-6}] "outline" \
+    [format "die %.3f x %.3f um, planned %.3f x %.3f um" $die_width $die_height $planned_width $planned_height]
+
+# Take the core as the flow made it, since a DEF gives only the rows left after cutting
 set margin [expr {round($core_margin * $dbu)}]
 set core_x0 [expr {[$die xMin] + $margin}]
 set core_y0 [expr {[$die yMin] + $margin}]

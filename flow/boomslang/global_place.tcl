@@ -75,9 +75,9 @@ set spine_middle [expr {($spine_bottom + $spine_top) / 2}]
 
 # Place the spare groups along the spine, in the south band, and over the
 # ring node and the register file
-set spine_points [grid_points [list [$core xMin] $spine_middle [$core xMax] $spine_middle] $spare_pitch]
-set band_points [grid_points [list [$core xMin] $band_bottom [$core xMax] $band_bottom] $spare_pitch]
-set register_points [grid_points [unit_box $spare_units] $spare_pitch]
+set spine_points [grid_points [list [$core xMin] $spine_middle [$core xMax] $spine_middle] $spare_pitch spine]
+set band_points [grid_points [list [$core xMin] $band_bottom [$core xMax] $band_bottom] $spare_pitch band]
+set register_points [grid_points [unit_box $spare_units] $spare_pitch register]
 place_spares [list NULL $spine_points $band_group $band_points NULL $register_points]
 
 # Find the port behind a clock pin, through clock gates and buffers

@@ -104,8 +104,9 @@ set spare_group {
 }
 
 # Groups about 25 um apart along the spine and the south band, and over the
-# ring node and the register file
+# ring node and the register file, 36 in all
 set spare_pitch 25
+set spare_groups 36
 set spare_units {u_register_file u_ring_node}
 
 # Layout of a group: rows, the gap in sites between gates, the clearance in um

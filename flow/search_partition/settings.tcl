@@ -105,8 +105,10 @@ set spare_group {
     flop  SDFHx1_ASAP7_75t_L  2
 }
 
-# Groups about 20 um apart over the difference lanes and the write path
+# Groups about 20 um apart over the difference lanes and the write path, 12 in
+# all
 set spare_pitch 20
+set spare_groups 12
 set spare_units {u_lanes u_write_path}
 
 # Layout of a group: rows, the gap in sites between gates, the clearance in um
