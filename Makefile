@@ -41,21 +41,24 @@ SYNTH_DONT_USE := $(LAYOUT_DONT_USE) SDF*_ASAP7*
 
 export PLATFORM_DIR SLOW_LIBS TECH_LEF CELL_LEFS MACRO_LEFS
 
-# Speed grade
+# Speed grade or derivative
 # The 1.1 GHz base has no suffix. With GRADE=_1250mhz the same targets build
 # the 1.25 GHz grade of both levels, from the grade's copy of the sources and
-# its own constraints, in folders and sign-off runs of that suffix.
+# its own constraints, in folders and sign-off runs of that suffix. With
+# GRADE=_compact they build the area-reduced derivative, which keeps the
+# base's constraints.
 GRADE ?=
+CONSTRAINT_GRADE := $(if $(filter _compact,$(GRADE)),,$(GRADE))
 PARTITION_NAME := search_partition$(GRADE)
 TOP_NAME := boomslang$(GRADE)
 PARTITION ?= build/$(PARTITION_NAME)
 TOP ?= build/$(TOP_NAME)
 GRADE_TREE := build/boomslang$(GRADE)/tree
 SOURCE_DIR ?= $(if $(GRADE),$(GRADE_TREE)/rtl,rtl)
-PARTITION_FUNC_SDC := constraints/$(PARTITION_NAME)_func.sdc
-PARTITION_SHIFT_SDC := constraints/$(PARTITION_NAME)_shift.sdc
-TOP_FUNC_SDC := constraints/$(TOP_NAME)_func.sdc
-TOP_SHIFT_SDC := constraints/$(TOP_NAME)_shift.sdc
+PARTITION_FUNC_SDC := constraints/search_partition$(CONSTRAINT_GRADE)_func.sdc
+PARTITION_SHIFT_SDC := constraints/search_partition$(CONSTRAINT_GRADE)_shift.sdc
+TOP_FUNC_SDC := constraints/boomslang$(CONSTRAINT_GRADE)_func.sdc
+TOP_SHIFT_SDC := constraints/boomslang$(CONSTRAINT_GRADE)_shift.sdc
 export GRADE
 
 RTL := $(sort $(wildcard $(SOURCE_DIR)/*.sv))
@@ -288,8 +291,9 @@ include scripts/spare_access.mk
 # Metal-only ECO of the top on its routed base
 include eco/rules.mk
 
-# The 1.25 GHz grade of both levels
+# The 1.25 GHz grade of both levels, and the area-reduced derivative
 include flow/grade.mk
+include flow/compact.mk
 
 # Hand-off views and the whole sign-off
 include flow/handoff.mk

@@ -15,25 +15,30 @@ GRADE_SDCS := $(foreach level,search_partition boomslang,$(foreach mode,func shi
 .PHONY: grade-tree drop-in
 
 # Copy the sources, patch them, and write both levels' design descriptions
-$(GRADE_TOP)/tree.inputs: FORCE
-	@mkdir -p $(GRADE_TOP) $(GRADE_PARTITION)
-	@scripts/stamp_inputs.sh $@ $(ECO_PATCH) $(GRADE_PATCHES) $(GRADE_SOURCES) designs/search_partition.json \
-		scripts/eco_design.py $(GRADE_SDCS)
+# $(1): suffix of the build, $(2): patches after the ECO's, $(3): core period
+# in ns and $(4): constraints of both levels, both left out to keep the base's
+define patched_tree
+build/boomslang$(1)/tree.inputs: FORCE
+	@mkdir -p build/boomslang$(1) build/search_partition$(1)
+	@scripts/stamp_inputs.sh $$@ $$(ECO_PATCH) $(2) $$(GRADE_SOURCES) designs/search_partition.json \
+		scripts/eco_design.py $(4)
 
-$(GRADE_TOP)/tree.done: $(GRADE_TOP)/tree.inputs
-	@echo "grade: applying $(ECO_PATCH) $(GRADE_PATCHES) to a copy of the sources"
-	rm -rf $(GRADE_COPY)
-	mkdir -p $(GRADE_COPY)/tb
-	cp -R rtl design.json $(GRADE_COPY)/
-	cp tb/boomslang_model.sv tb/boomslang_tb.sv $(GRADE_COPY)/tb/
-	for patch in $(ECO_PATCH) $(GRADE_PATCHES); do \
-		patch -p1 --no-backup-if-mismatch --batch -d $(GRADE_COPY) < $$patch; \
+build/boomslang$(1)/tree.done: build/boomslang$(1)/tree.inputs
+	@echo "$(if $(3),grade,derivative): applying $$(ECO_PATCH) $(2) to a copy of the sources"
+	rm -rf build/boomslang$(1)/tree
+	mkdir -p build/boomslang$(1)/tree/tb
+	cp -R rtl design.json build/boomslang$(1)/tree/
+	cp tb/boomslang_model.sv tb/boomslang_tb.sv build/boomslang$(1)/tree/tb/
+	for patch in $$(ECO_PATCH) $(2); do \
+		patch -p1 --no-backup-if-mismatch --batch -d build/boomslang$(1)/tree < $$$$patch; \
 	done
-	scripts/eco_design.py $(GRADE_COPY)/design.json $(GRADE_COPY) --period $(GRADE_PERIOD_NS) \
-		--sdc constraints/boomslang$(GRADE_SUFFIX)_func.sdc > $(GRADE_TOP)/design.json
-	scripts/eco_design.py designs/search_partition.json $(GRADE_COPY) --period $(GRADE_PERIOD_NS) \
-		--sdc constraints/search_partition$(GRADE_SUFFIX)_func.sdc > $(GRADE_PARTITION)/design.json
-	cp $< $@
+	scripts/eco_design.py build/boomslang$(1)/tree/design.json build/boomslang$(1)/tree $(if $(3),--period $(3)) \
+		$(if $(4),--sdc $(filter constraints/boomslang%_func.sdc,$(4))) > build/boomslang$(1)/design.json
+	scripts/eco_design.py designs/search_partition.json build/boomslang$(1)/tree $(if $(3),--period $(3)) \
+		$(if $(4),--sdc $(filter constraints/search_partition%_func.sdc,$(4))) > build/search_partition$(1)/design.json
+	cp $$< $$@
+endef
+$(eval $(call patched_tree,$(GRADE_SUFFIX),$(GRADE_PATCHES),$(GRADE_PERIOD_NS),$(GRADE_SDCS)))
 
 grade-tree: $(GRADE_TOP)/tree.done
 

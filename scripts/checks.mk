@@ -111,7 +111,7 @@ x-after-reset:
 # Flat timing of both levels, on extracted parasitics
 # The trial takes estimated parasitics where a level has no SPEF yet, and is
 # no substitute for the check.
-FLAT_NAMES = $(if $(GRADE),FLAT_PARTITION_NAME=$(PARTITION_NAME) FLAT_TOP_NAME=$(TOP_NAME) FLAT_SDC_NAME=$(TOP_NAME))
+FLAT_NAMES = $(if $(GRADE),FLAT_PARTITION_NAME=$(PARTITION_NAME) FLAT_TOP_NAME=$(TOP_NAME) FLAT_SDC_NAME=boomslang$(CONSTRAINT_GRADE))
 
 flat-timing:
 	$(FLAT_NAMES) TIMER="$(check_timer)" SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" scripts/flat_timing.sh extracted
@@ -130,7 +130,7 @@ check-targets:
 # fail, to show that the check can see a wrong landing.
 SUPPLY_GRID_DIR := build/supply_grid$(GRADE)
 SUPPLY_GRID_CHECK = timeout 600 scripts/check_supply_grid.py --def "$(CHECK_TOP_DEF)" \
-	--partition-lef $(PARTITION)/views/search_partition.lef --feed-map flow/boomslang/feed_map.csv
+	--partition-lef $(PARTITION)/views/search_partition.lef --feed-map $(FEED_MAP)
 
 .PHONY: supply-grid
 supply-grid:

@@ -55,7 +55,7 @@ figures-clock:
 		for mode in func shift; do \
 			run=$(FIGURES_DIR)/clock_$${level}_$$mode; \
 			echo "figures: clock tree of $$level in $$mode, log in $$run.log"; \
-			FIGURE_LEVEL=$$level FIGURE_MODE=$$mode FIGURE_SDC=constraints/$${level}$(GRADE)_$$mode.sdc FIGURE_LIBS="$(SLOW_LIBS)" \
+			FIGURE_LEVEL=$$level FIGURE_MODE=$$mode FIGURE_SDC=constraints/$${level}$(CONSTRAINT_GRADE)_$$mode.sdc FIGURE_LIBS="$(SLOW_LIBS)" \
 			FIGURE_PARTITION_NETLIST="$(FIGURE_PARTITION_NETLIST)" FIGURE_PARTITION_SPEF="$(FIGURE_PARTITION_SPEF)" \
 			FIGURE_TOP_NETLIST="$(FIGURE_TOP_NETLIST)" FIGURE_TOP_SPEF="$(FIGURE_TOP_SPEF)" \
 			FIGURE_SLEW_LIMIT_NS="$$limit" FIGURE_REPORT=$$run \

@@ -3,6 +3,17 @@
 TOP_THREADS ?= 6
 TOP_CELL_LIBS := $(call cell_libs,LVT,SS) $(call cell_libs,SLVT,SS)
 
+# Supply bump map and its sign-off sources
+# The straps' centres and ends are the top grid's M9 (see check-feed-map).
+# The rule is the chip's bump rule that the integration notes state. A
+# derivative with its own outline sets its own map in its make settings.
+-include flow/boomslang/grade$(GRADE).mk
+FEED_MAP ?= flow/boomslang/feed_map.csv
+FEED_SOURCES ?= signoff/boomslang.feed.toml
+FEED_GRID ?= --die 408.78 212.22 --vdd-strap 10.696 --vss-strap 5.296 --strap-pitch 10.8 \
+	--strap-bottom 1.341 --strap-top 210.879 --pad 16 --min-pitch 27
+FEED_LAYOUT ?= --column-pitch 27 --row-pitch 27 --points 3 --point-step 6
+
 .PHONY: floorplan-top place-top cts-top global-route-top route-top eco-top final-top gds-top layout-top feed-map check-feed-map \
 	check-channels picture-top typical-view-top signoff-top timing-top clean-top
 
@@ -23,10 +34,10 @@ need_partition = for view in $(1); do \
 # Top layout
 # Each stage reads the database of the one before, as for the partition. The
 # layout constraints are the functional ones with scan shift timed as well.
-TOP_SDC := constraints/$(TOP_NAME)_layout.sdc
+TOP_SDC := constraints/boomslang$(CONSTRAINT_GRADE)_layout.sdc
 TOP_LAYOUT_ENV = LEVEL=boomslang RESULTS_DIR=$(TOP) SDC_FILE=$(TOP_SDC) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
 	SLOW_LIBS="$(TOP_CELL_LIBS) $(TOP_VIEWS_DIR)/search_partition_ss.lib" FAST_LIBS= MACRO_LEFS=$(TOP_VIEWS_DIR)/search_partition.lef
-TOP_FLOW_COMMON := flow/load.tcl flow/boomslang/settings.tcl $(wildcard flow/boomslang/grade$(GRADE).tcl) flow/scan_chains.tcl flow/supply_pins.tcl flow/spare_cells.tcl flow/boomslang/feed_map.csv $(LAYOUT_HOOK_FILES) $(TOP_SDC) \
+TOP_FLOW_COMMON := flow/load.tcl flow/boomslang/settings.tcl $(wildcard flow/boomslang/grade$(GRADE).tcl) flow/scan_chains.tcl flow/supply_pins.tcl flow/spare_cells.tcl $(FEED_MAP) $(LAYOUT_HOOK_FILES) $(TOP_SDC) \
 	$(TOP_FUNC_SDC)
 
 # From the clock tree on, hold is repaired at the fast corner as well.
@@ -106,14 +117,6 @@ $(TOP)/boomslang.png: $(TOP)/final.odb scripts/save_picture.tcl
 picture-top: $(TOP)/boomslang.png
 
 # Supply bump map and its sign-off sources
-# The straps' centres and ends are the top grid's M9 (see check-feed-map).
-# The rule is the chip's bump rule that the integration notes state.
-FEED_MAP := flow/boomslang/feed_map.csv
-FEED_SOURCES := signoff/boomslang.feed.toml
-FEED_GRID := --die 408.78 212.22 --vdd-strap 10.696 --vss-strap 5.296 --strap-pitch 10.8 \
-	--strap-bottom 1.341 --strap-top 210.879 --pad 16 --min-pitch 27
-FEED_LAYOUT := --column-pitch 27 --row-pitch 27 --points 3 --point-step 6
-
 feed-map:
 	scripts/feed_map.py write --map $(FEED_MAP) --sources $(FEED_SOURCES) $(FEED_GRID) $(FEED_LAYOUT)
 
