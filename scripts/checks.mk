@@ -149,15 +149,20 @@ supply-grid:
 SPARE_STAGES := 4_global_place 5_place 6_cts 7_global_route 8_route 9_eco final
 SPARE_DIR := build/spare_cells$(GRADE)
 
+# Planned groups of a level, from its layout settings
+# $(1): level
+spare_plan = $(shell LEVEL=$(1) tclsh scripts/level_setting.tcl spare_groups)$(if $(filter 0,$(.SHELLSTATUS)),,$(error \
+	checks: no spare_groups setting of $(1)))
+
 .PHONY: spare-cells
 spare-cells:
 	mkdir -p $(SPARE_DIR)
-	scripts/spare_cells.py --level search_partition $(foreach stage,$(SPARE_STAGES),$(PARTITION)/$(stage).def) \
+	scripts/spare_cells.py --level search_partition --groups $(call spare_plan,search_partition) $(foreach stage,$(SPARE_STAGES),$(PARTITION)/$(stage).def) \
 		| tee $(SPARE_DIR)/search_partition.log
-	scripts/spare_cells.py --level boomslang $(foreach stage,$(SPARE_STAGES),$(TOP)/$(stage).def) | tee $(SPARE_DIR)/boomslang.log
+	scripts/spare_cells.py --level boomslang --groups $(call spare_plan,boomslang) $(foreach stage,$(SPARE_STAGES),$(TOP)/$(stage).def) | tee $(SPARE_DIR)/boomslang.log
 	grep -q '^ *- spare_0_hold_0 ' $(TOP)/final.def
 	awk '!/^ *- spare_0_hold_0 /' $(TOP)/final.def > $(SPARE_DIR)/final_without_spare.def
-	if scripts/spare_cells.py --level boomslang $(TOP)/4_global_place.def $(SPARE_DIR)/final_without_spare.def \
+	if scripts/spare_cells.py --level boomslang --groups $(call spare_plan,boomslang) $(TOP)/4_global_place.def $(SPARE_DIR)/final_without_spare.def \
 		> $(SPARE_DIR)/lost.log; then \
 		echo "spare-cells: FAIL a layout without spare_0_hold_0 passed, see $(SPARE_DIR)/lost.log"; exit 1; fi
 	grep -q "lost hold 35 of 36" $(SPARE_DIR)/lost.log || \

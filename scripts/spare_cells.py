@@ -92,6 +92,7 @@ def in_use(spares, nets):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", required=True)
+    parser.add_argument("--groups", type=int, help="spare groups that the level's settings plan")
     parser.add_argument("layouts", nargs="+", type=Path, help="DEF of each stage, in flow order, the first with spares")
     arguments = parser.parse_args()
 
@@ -112,6 +113,8 @@ def main():
             lost.append(path)
 
     groups = first["tie"]
+    if arguments.groups is not None and groups != arguments.groups:
+        fail(f"{arguments.layouts[0]} holds {groups} spare groups, {arguments.groups} planned")
     used = in_use(spares, nets)
     used_roles = Counter(used.values())
     total = sum(first.values())
