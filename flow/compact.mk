@@ -53,3 +53,15 @@ floorplan-crossed:
 ifeq ($(GRADE),$(COMPACT_SUFFIX))
 OWN_CHECKS += floorplan-crossed
 endif
+
+# Cost of the derivative against the released block, per level, from the
+# whole sign-off runs
+COMPACT_COST := build/checks$(COMPACT_SUFFIX)/cost.rst
+
+.PHONY: compact-cost
+compact-cost:
+	@mkdir -p $(dir $(COMPACT_COST))
+	scripts/grade_cost.py --out $(COMPACT_COST) --columns released derivative --caption "released block against derivative" \
+		--level search_partition build/signoff/search_partition build/search_partition \
+			build/signoff/search_partition$(COMPACT_SUFFIX) $(COMPACT_PARTITION) \
+		--level boomslang build/signoff/boomslang build/boomslang build/signoff/boomslang$(COMPACT_SUFFIX) $(COMPACT_TOP)

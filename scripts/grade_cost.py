@@ -3,11 +3,15 @@
 
 import argparse
 import json
+import math
+import os
 import re
+import subprocess
 import sys
 
 PHYSICAL = re.compile(r"^(TAPCELL|DECAP|FILLER)")
 BLOCKS = re.compile(r"^(fakeram|search_partition)")
+ROW_HEIGHT_UM = 0.27
 
 
 def fail(message):
@@ -61,18 +65,60 @@ def overflow(log):
     return lines[-1]
 
 
-def figures(run, layout):
+def planned_area(layout):
+    """Starting utilization and the area that it counts, from the partition's check or the top's floorplan"""
+    if os.path.isfile(f"{layout}/check_floorplan.log"):
+        match = re.search(r"^check: pass  utilization \(([\d.]+)% of ([\d.]+) um2", read(f"{layout}/check_floorplan.log"), re.M)
+    else:
+        match = re.search(r"^floorplan: .* in ([\d.]+) um2 of rows, ([\d.]+)%$", read(f"{layout}/1_floorplan.log"), re.M)
+        match = match and re.match(r"(.*) (.*)", f"{match.group(2)} {match.group(1)}")
+    if not match:
+        fail(f"no starting utilization for {layout}")
+    return float(match.group(1)), float(match.group(2))
+
+
+def level_setting(level, name):
+    setting = subprocess.run(["tclsh", "scripts/level_setting.tcl", name], capture_output=True, text=True,
+                             env={**os.environ, "LEVEL": level, "GRADE": ""})
+    if setting.returncode != 0:
+        fail(f"no setting {name} of {level}: {setting.stderr.strip()}")
+    return float(setting.stdout)
+
+
+def core_area(def_path, level):
+    """Die less the level's core margin, as the floorplan snaps it to the row height and the partition grid"""
+    text = read(def_path)
+    die = re.search(r"^DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text, re.M)
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
+    if not die or not units:
+        fail(f"no die area or units in {def_path}")
+    width, height = ((int(die.group(3)) - int(die.group(1))) / int(units.group(1)),
+                     (int(die.group(4)) - int(die.group(2))) / int(units.group(1)))
+    margin = level_setting(level, "core_margin")
+    margin_x, margin_y = margin, margin
+    if level == "boomslang":
+        margin_x = math.ceil(margin / level_setting(level, "partition_grid") - 1e-9) * level_setting(level, "partition_grid")
+        margin_y = math.ceil(margin / ROW_HEIGHT_UM - 1e-9) * ROW_HEIGHT_UM
+    return (width - 2 * margin_x) * (height - 2 * margin_y)
+
+
+def figures(run, layout, level):
     report = json.loads(read(f"{run}/report.json"))
     values = report["figures"]
-    for key in ("placed_cells", "cell_area_um2", "power_mw", "clock_power_mw", "sequential_power_mw",
+    for key in ("die_area_um2", "wire_length_um", "drc_violations", "placed_cells", "cell_area_um2", "power_mw", "clock_power_mw", "sequential_power_mw",
                 "combinational_power_mw", "macro_power_mw", "leakage_power_mw", "setup_slack_ns", "hold_slack_ns",
                 "clock_latency_ns", "clock_skew_ns"):
         if key not in values:
             fail(f"{run}/report.json has no figure {key}")
     tracks, short = overflow(f"{layout}/7_global_route.log")
+    starting, free = planned_area(layout)
     cells = standard_cells(f"{run}/layout/final.def")
     return {
         "verdict": report["verdict"],
+        "die area, um2": f"{values['die_area_um2']:,.0f}",
+        "core area, um2": f"{core_area(f'{run}/layout/final.def', level):,.0f}",
+        "starting utilization": f"{starting:.1f}%",
+        "final utilization (cell area over the same area)": f"{100 * values['cell_area_um2'] / free:.1f}%",
         "placed standard cells": f"{values['placed_cells']:,}",
         "cell area, um2": f"{values['cell_area_um2']:,.0f}",
         "hold buffers": f"{count_named(cells, r'hold'):,}",
@@ -92,6 +138,8 @@ def figures(run, layout):
         "core clock insertion at SS, ps": f"{1000 * values['clock_latency_ns']:.1f}",
         "core clock skew at SS, ps": f"{1000 * values['clock_skew_ns']:.1f}",
         "global-route overflow, tracks (edges short)": f"{int(tracks):,} ({short})",
+        "routed wirelength, um": f"{values['wire_length_um']:,.0f}",
+        "DRC violations": f"{values['drc_violations']:,}",
     }
 
 
@@ -107,8 +155,8 @@ def main():
     lines = []
     for name, base_run, base_layout, grade_run, grade_layout in args.level:
         print(f"grade-cost: {name} from {base_run} and {grade_run}")
-        base = figures(base_run, base_layout)
-        grade = figures(grade_run, grade_layout)
+        base = figures(base_run, base_layout, name)
+        grade = figures(grade_run, grade_layout, name)
         lines += [f".. list-table:: {name}, {args.caption}", "   :header-rows: 1",
                   "   :widths: 40 30 30", "", "   * - figure", f"     - {args.columns[0]}", f"     - {args.columns[1]}"]
         for key in base:
