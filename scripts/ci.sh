@@ -42,12 +42,26 @@ for level in search_partition boomslang; do
         --out "build/ci/signoff-${level}_1250mhz"
 done
 
+# The derivative's copy of the sources, equal to the ECO's, so its bench runs are those above
+step compact-tree make compact-tree-equal
+for level in search_partition boomslang; do
+    step "lock-${level}_compact" signoff run "signoff/${level}_compact.toml" --only lock --out "build/ci/signoff-${level}_compact"
+done
+
 step flow-partition make place-partition-ci
 step equivalence-partition make equivalence-partition
 step floorplan-check make check-floorplan
 step early-partition make early-partition
 step early-top make early-top
 step latency make latency
+
+# The derivative's partition through placement, held to its own floorplan and
+# to the base's, and both levels' early runs
+step flow-partition_compact make compact-place-partition-ci
+step floorplan-check_compact make compact-check-floorplan
+step floorplan-crossed_compact make compact-floorplan-crossed
+step early-partition_compact make compact-early-partition
+step early-top_compact make compact-early-top
 
 echo
 if ((failed)); then
