@@ -322,6 +322,41 @@ their plusargs (see *Boomslang-ME verification plan*).
        ``scan_en``.
      - scan shift through every chain of the grade's netlists; the drop-in
        check
+   * - 31
+     - The area-reduced derivative was planned on the frozen sources and
+       testbench with no patch, but the released 1.1 GHz block is the top with
+       its ECO. A field end for channel 1 with ``weights_ready[1]`` still set
+       sets ``STATUS[7]`` in the released block and nothing in the
+       derivative, and the frozen testbench has no overrun case, so the
+       regression would have signed off unseen.
+     - high
+     - The derivative's sources are its own copy of the frozen tree with the
+       patch in ``eco/overrun/`` applied, synthesized as ordinary logic, and
+       it runs the testbench with the overrun case, as the grade does.
+     - the derivative's bench, coverage and mutant runs in its whole runs,
+       with the overrun case on its routed netlists; ``make
+       compact-tree-equal`` in CI
+   * - 32
+     - Spare groups spread over the difference lanes at the released pitch
+       gave 6 groups in the smaller partition (the first trial placement),
+       fewer spares than the released block offers a later fix.
+     - low
+     - The released counts are kept: 12 groups (168 cells) per partition and
+       36 groups (504 cells) at the top, in a grid that the derivative's
+       settings give, and every level's placement stops on another count.
+     - the spare count and spare reach checks on the derivative
+   * - 33
+     - With the 3.4 um channels kept, the column pitch of 89.9 um partitions
+       is not a multiple of nine M5 pitches, so six of the eight partitions'
+       pins would sit off the top's M5 tracks; and a partition width rounded
+       up to the grid instead of down would pass 8,300 um\ :sup:`2`.
+     - low
+     - The column pitch is the partition width plus at least 3 um, snapped
+       up to 0.432 um, as in the released floorplan; the partition is
+       89.856 um wide, the widest on the site grid within the goal, and the
+       top's goal is judged after the snapping (371.088 x 212.220 um).
+     - the floorplan check and the derivative's whole runs (``die_area_um2``
+       goals)
 
 Faults 12 to 15 were found when the change of supply pins and feed map was
 reviewed, before work on it began. That review also found that the south row's
@@ -352,6 +387,17 @@ the aligner never uses a stopped bank's held output; that the gate enables
 come from registers with about 650 ps of budget; and that a gated window bank
 still draws about 2.57 mW, 3% above the 2.5 mW that the static drop must
 take.
+
+Faults 31 to 33 were found when the area-reduced derivative was reviewed,
+before work on it began. That review also found that both area reductions
+hold with a free area of about 3,100 um\ :sup:`2` in the partition at about
+66% starting utilization; that the spine's height does not depend on the die
+width; that the pins fit the shorter edges at both levels; that the channels
+stay within 12 um; that eight partitions at 32.4 mW with the top's own 4.6 mW
+stay within 265.5 mW; that the power density of both levels stays below what
+the 1.25 GHz grade already signed off; and that the latencies, the
+throughput, the 500/409 ps port split and the scan and reset structure do not
+change.
 
 Also noted, not shown to fail: every east-west signal of the top runs in the
 spine, an estimated 420 to 620 nets at the busiest cut, so the spine height is
