@@ -11,9 +11,10 @@ PARTITION_RUN ?= build/signoff/$(PARTITION_NAME)
 TOP_RUN ?= $(if $(GRADE),build/signoff/$(TOP_NAME),build/signoff/boomslang_overrun)
 HANDOFF_TOP_LAYOUT ?= $(if $(GRADE),$(TOP),$(ECO))
 
-# Outlines fixed at RTL freeze, width and height in um
-HANDOFF_TOP_SIZE := 408.780 212.220
-HANDOFF_PARTITION_SIZE := 99.036 92.340
+# Outlines fixed at RTL freeze, width and height in um, unless a build's own
+# make settings give its outlines
+HANDOFF_TOP_SIZE ?= 408.780 212.220
+HANDOFF_PARTITION_SIZE ?= 99.036 92.340
 
 # Liberty of each corner: the cells, then the partition's model at the top
 HANDOFF_FAST_CELL_LIBS := $(call cell_libs,LVT,FF) $(call cell_libs,SLVT,FF)
@@ -24,60 +25,67 @@ HANDOFF_TOP_TT_LIBS := $(HANDOFF_TYPICAL_CELL_LIBS) $(HANDOFF_PARTITION)/search_
 HANDOFF_TOP_ENV = LEVEL=boomslang VIEW_DIR=$(HANDOFF_WORK)/boomslang VIEW_INPUT=$(HANDOFF_TOP_LAYOUT)/final.odb \
 	SDC_FILE=$(TOP_FUNC_SDC)
 
+# Files of each level, listed with their hashes as the source step found them
+# The netlist, DEF and parasitics are the run's copies that
+# scripts/signed_files.py holds to the level's layout. The GDS, the
+# partition's views and the constraints must be those that the run judged,
+# and the reports are the run's own. Later steps copy only listed files, each
+# as it was listed.
+HANDOFF_LISTS := $(HANDOFF_WORK)/sources
+HANDOFF_PARTITION_FILES := $(HANDOFF_LISTS)/search_partition.files
+HANDOFF_TOP_FILES := $(HANDOFF_LISTS)/boomslang.files
+HANDOFF_REPORTS := ir/VDD.log ir/VSS.log ir/VDD.voltage.csv ir/VSS.voltage.csv power/power.log power/instances.tsv
+HANDOFF_PARTITION_JUDGED := $(PARTITION)/search_partition.gds $(PARTITION_FUNC_SDC) $(PARTITION_SHIFT_SDC)
+HANDOFF_TOP_JUDGED := $(HANDOFF_TOP_LAYOUT)/boomslang.gds $(TOP_VIEWS_DIR)/search_partition.lef \
+	$(TOP_VIEWS_DIR)/search_partition_ss.lib $(TOP_VIEWS_DIR)/search_partition_ff.lib \
+	$(TYPICAL_VIEW_DIR)/search_partition_tt.lib $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC)
+
+# $(1): sign-off run, $(2): level folder, $(3): list to write, $(4): files that the run judged
+handoff_sources = scripts/handoff_files.py sources $(1) $(2) $(3) $(4) $(foreach report,$(HANDOFF_REPORTS),--report $(report))
+
 .PHONY: handoff handoff-sources handoff-partition handoff-top handoff-timing handoff-power handoff-flat \
-	handoff-manifest handoff-check signoff layout-levels own-checks release
+	handoff-manifest handoff-bad-copy handoff-check signoff layout-levels own-checks release
 
 # Hand off only what the sign-off runs judged
 # The layout targets are no prerequisites here: a layout that they rebuilt
-# would not be the one signed off.
+# would not be the one signed off. The last hand-off goes first, so that none
+# stands when its sources fail.
 handoff-sources:
 	@echo "handoff: checking the sources against $(PARTITION_RUN) and $(TOP_RUN)"
-	scripts/handoff_files.py sources $(PARTITION_RUN) $(PARTITION)/final.def $(PARTITION)/search_partition.gds \
-		$(foreach file,layout/final.v layout/final.def parasitics/SS.spef parasitics/FF.spef parasitics/TT.spef \
-			ir/VDD.log ir/VSS.log ir/VDD.voltage.csv ir/VSS.voltage.csv power/power.log,--copy $(PARTITION_RUN)/$(file))
-	scripts/handoff_files.py sources $(TOP_RUN) $(HANDOFF_TOP_LAYOUT)/final.def $(HANDOFF_TOP_LAYOUT)/boomslang.gds \
-		$(TOP_VIEWS_DIR)/search_partition.lef $(TOP_VIEWS_DIR)/search_partition_ss.lib \
-		$(TOP_VIEWS_DIR)/search_partition_ff.lib $(TYPICAL_VIEW_DIR)/search_partition_tt.lib \
-		$(foreach file,layout/final.v layout/final.def parasitics/SS.spef parasitics/FF.spef parasitics/TT.spef \
-			ir/VDD.log ir/VSS.log ir/VDD.voltage.csv ir/VSS.voltage.csv power/power.log,--copy $(TOP_RUN)/$(file))
 	rm -rf $(HANDOFF) $(HANDOFF_WORK)
-	mkdir -p $(HANDOFF_PARTITION) $(HANDOFF_TOP) $(HANDOFF_WORK)/boomslang
+	mkdir -p $(HANDOFF_PARTITION) $(HANDOFF_TOP) $(HANDOFF_WORK)/boomslang $(HANDOFF_LISTS)
+	$(call handoff_sources,$(PARTITION_RUN),$(PARTITION),$(HANDOFF_PARTITION_FILES),$(HANDOFF_PARTITION_JUDGED))
+	$(call handoff_sources,$(TOP_RUN),$(HANDOFF_TOP_LAYOUT),$(HANDOFF_TOP_FILES),$(HANDOFF_TOP_JUDGED))
 
 # Copy the partition's views as the top was built and signed off with them
 # The netlist and the parasitics are the sign-off run's own, from one
 # extraction that serves every corner.
 handoff-partition: handoff-sources
 	@echo "handoff: search_partition"
-	cp $(PARTITION)/search_partition.gds $(TOP_VIEWS_DIR)/search_partition.lef \
-		$(TOP_VIEWS_DIR)/search_partition_ss.lib $(TOP_VIEWS_DIR)/search_partition_ff.lib \
-		$(TYPICAL_VIEW_DIR)/search_partition_tt.lib $(HANDOFF_PARTITION)/
-	cp $(PARTITION_FUNC_SDC) $(HANDOFF_PARTITION)/search_partition_func.sdc
-	cp $(PARTITION_SHIFT_SDC) $(HANDOFF_PARTITION)/search_partition_shift.sdc
-	cp $(PARTITION_RUN)/layout/final.v $(HANDOFF_PARTITION)/search_partition.v
-	cp $(PARTITION_RUN)/parasitics/SS.spef $(HANDOFF_PARTITION)/search_partition_ss.spef
-	cp $(PARTITION_RUN)/parasitics/FF.spef $(HANDOFF_PARTITION)/search_partition_ff.spef
-	cp $(PARTITION_RUN)/parasitics/TT.spef $(HANDOFF_PARTITION)/search_partition_tt.spef
+	scripts/handoff_files.py copy $(HANDOFF_PARTITION_FILES) search_partition.gds=$(HANDOFF_PARTITION)/ \
+		$(notdir $(PARTITION_FUNC_SDC))=$(HANDOFF_PARTITION)/search_partition_func.sdc \
+		$(notdir $(PARTITION_SHIFT_SDC))=$(HANDOFF_PARTITION)/search_partition_shift.sdc \
+		netlist=$(HANDOFF_PARTITION)/search_partition.v $(foreach corner,ss ff tt,spef-$(corner)=$(HANDOFF_PARTITION)/search_partition_$(corner).spef)
+	scripts/handoff_files.py copy $(HANDOFF_TOP_FILES) \
+		$(foreach view,search_partition.lef search_partition_ss.lib search_partition_ff.lib search_partition_tt.lib,$(view)=$(HANDOFF_PARTITION)/)
 
-# Write the top's abstract and a timing model for each corner, one corner a session
+# Copy the top's files, then write its abstract and a timing model for each
+# corner from the copied parasitics, one corner a session
 handoff-top: handoff-partition
 	@echo "handoff: boomslang"
-	$(HANDOFF_TOP_ENV) VIEW_CORNER=ss VIEW_LIBS="$(HANDOFF_TOP_SS_LIBS)" VIEW_SPEF=$(TOP_RUN)/parasitics/SS.spef \
+	scripts/handoff_files.py copy $(HANDOFF_TOP_FILES) boomslang.gds=$(HANDOFF_TOP)/ \
+		$(notdir $(TOP_FUNC_SDC))=$(HANDOFF_TOP)/boomslang_func.sdc $(notdir $(TOP_SHIFT_SDC))=$(HANDOFF_TOP)/boomslang_shift.sdc \
+		netlist=$(HANDOFF_TOP)/boomslang.v $(foreach corner,ss ff tt,spef-$(corner)=$(HANDOFF_TOP)/boomslang_$(corner).spef)
+	$(HANDOFF_TOP_ENV) VIEW_CORNER=ss VIEW_LIBS="$(HANDOFF_TOP_SS_LIBS)" VIEW_SPEF=$(HANDOFF_TOP)/boomslang_ss.spef \
 		VIEW_LEF=$(HANDOFF_WORK)/boomslang/boomslang.lef $(call layout,flow/views.tcl,$(HANDOFF_WORK)/boomslang/ss.log)
-	$(HANDOFF_TOP_ENV) VIEW_CORNER=ff VIEW_LIBS="$(HANDOFF_TOP_FF_LIBS)" VIEW_SPEF=$(TOP_RUN)/parasitics/FF.spef \
+	$(HANDOFF_TOP_ENV) VIEW_CORNER=ff VIEW_LIBS="$(HANDOFF_TOP_FF_LIBS)" VIEW_SPEF=$(HANDOFF_TOP)/boomslang_ff.spef \
 		$(call layout,flow/views.tcl,$(HANDOFF_WORK)/boomslang/ff.log)
-	$(HANDOFF_TOP_ENV) VIEW_CORNER=tt VIEW_LIBS="$(HANDOFF_TOP_TT_LIBS)" VIEW_SPEF=$(TOP_RUN)/parasitics/TT.spef \
+	$(HANDOFF_TOP_ENV) VIEW_CORNER=tt VIEW_LIBS="$(HANDOFF_TOP_TT_LIBS)" VIEW_SPEF=$(HANDOFF_TOP)/boomslang_tt.spef \
 		$(call layout,flow/views.tcl,$(HANDOFF_WORK)/boomslang/tt.log)
 	cp $(HANDOFF_WORK)/boomslang/boomslang.lef $(HANDOFF_WORK)/boomslang/boomslang_ss.lib \
 		$(HANDOFF_WORK)/boomslang/boomslang_ff.lib $(HANDOFF_WORK)/boomslang/boomslang_tt.lib $(HANDOFF_TOP)/
-	cp $(HANDOFF_TOP_LAYOUT)/boomslang.gds $(HANDOFF_TOP)/
-	cp $(TOP_FUNC_SDC) $(HANDOFF_TOP)/boomslang_func.sdc
-	cp $(TOP_SHIFT_SDC) $(HANDOFF_TOP)/boomslang_shift.sdc
-	cp $(TOP_RUN)/layout/final.v $(HANDOFF_TOP)/boomslang.v
-	cp $(TOP_RUN)/parasitics/SS.spef $(HANDOFF_TOP)/boomslang_ss.spef
-	cp $(TOP_RUN)/parasitics/FF.spef $(HANDOFF_TOP)/boomslang_ff.spef
-	cp $(TOP_RUN)/parasitics/TT.spef $(HANDOFF_TOP)/boomslang_tt.spef
 
-# Time each level on its handed-off netlist and parasitics
+# Time each level on its handed-off netlist, parasitics and constraints
 # Setup is reported at the slow corner, hold at the slow and the fast one.
 # $(1): level, $(2): mode, $(3): corner, $(4): Liberty files
 define handoff_timing
@@ -87,7 +95,7 @@ handoff-timing-$(1)-$(2)-$(3): handoff-top
 	@echo "handoff: timing $(1) in $(2) at $(3)"
 	mkdir -p $(HANDOFF)/$(1)/timing
 	LEVEL=$(1) TIMING_MODE=$(2) TIMING_CORNER=$(3) TIMING_DIR=$(HANDOFF)/$(1)/timing TIMING_LIBS="$(4)" \
-	TIMING_NETLIST=$(HANDOFF)/$(1)/$(1).v TIMING_SPEF=$(HANDOFF)/$(1)/$(1)_$(3).spef TIMING_SDC=constraints/$(1)$(GRADE)_$(2).sdc \
+	TIMING_NETLIST=$(HANDOFF)/$(1)/$(1).v TIMING_SPEF=$(HANDOFF)/$(1)/$(1)_$(3).spef TIMING_SDC=$(HANDOFF)/$(1)/$(1)_$(2).sdc \
 		timeout 1800 $(check_timer) -log $(HANDOFF_WORK)/timing_$(1)_$(2)_$(3).log scripts/handoff_timing.tcl > /dev/null \
 		|| { grep '^handoff-timing: ' $(HANDOFF_WORK)/timing_$(1)_$(2)_$(3).log; exit 1; }
 	cat $(HANDOFF)/$(1)/timing/$(2)_$(3).summary
@@ -98,50 +106,102 @@ $(foreach mode,func shift,$(eval $(call handoff_timing,boomslang,$(mode),ss,$(HA
 $(foreach mode,func shift,$(eval $(call handoff_timing,boomslang,$(mode),ff,$(HANDOFF_TOP_FF_LIBS))))
 
 # Copy the workload's power and each rail's drop, with a map of the drop
-# $(1): level, $(2): sign-off run, $(3): map pixels per um
+# $(1): level, $(2): sign-off run, $(3): the level's list, $(4): map pixels per um
 define handoff_power
 	mkdir -p $(HANDOFF)/$(1)/power $(HANDOFF)/$(1)/ir
-	cp $(2)/power/power.log $(2)/power/instances.tsv $(HANDOFF)/$(1)/power/
+	scripts/handoff_files.py copy $(3) power/power.log=$(HANDOFF)/$(1)/power/ power/instances.tsv=$(HANDOFF)/$(1)/power/ \
+		ir/VDD.log=$(HANDOFF)/$(1)/ir/ ir/VSS.log=$(HANDOFF)/$(1)/ir/
 	scripts/handoff_files.py power $(2) $(HANDOFF)/$(1)/power/power_summary.txt
-	cp $(2)/ir/VDD.log $(2)/ir/VSS.log $(HANDOFF)/$(1)/ir/
+	layout=$$(scripts/handoff_files.py path $(3) def); \
 	for rail in VDD VSS; do \
-		scripts/drop_map.py $(2)/ir/$$rail.voltage.csv $(HANDOFF)/$(1)/ir/$${rail}_drop.png \
-			--log $(2)/ir/$$rail.log --def $(2)/layout/final.def --pixels-per-um $(3); \
+		voltages=$$(scripts/handoff_files.py path $(3) ir/$$rail.voltage.csv); \
+		scripts/drop_map.py $$voltages $(HANDOFF)/$(1)/ir/$${rail}_drop.png \
+			--log $(HANDOFF)/$(1)/ir/$$rail.log --def $$layout --pixels-per-um $(4); \
 	done
 endef
 
 handoff-power: handoff-sources
 	@echo "handoff: power and drop"
-	$(call handoff_power,search_partition,$(PARTITION_RUN),6)
-	$(call handoff_power,boomslang,$(TOP_RUN),2)
+	$(call handoff_power,search_partition,$(PARTITION_RUN),$(HANDOFF_PARTITION_FILES),6)
+	$(call handoff_power,boomslang,$(TOP_RUN),$(HANDOFF_TOP_FILES),2)
 
-# Copy the flat timing across both levels, once it has read these parasitics
+# Copy the flat timing and the flat drop across both levels, once each run's
+# record shows that it read the files of this hand-off
 FLAT_REPORTS := $(if $(GRADE),$(CHECKS_DIR)/flat_extracted_$(TOP_NAME),build/checks/flat_extracted_boomslang_overrun)
 HANDOFF_FLAT_IR_DIR = $(if $(GRADE),$(FLAT_IR_DIR),$(OVERRUN_FLAT_IR_DIR))
-HANDOFF_FLAT_TIMING := $(if $(GRADE),flat-timing,overrun-flat-timing)
-HANDOFF_FLAT_IR := $(if $(GRADE),flat-ir,overrun-flat-ir)
+HANDOFF_FLAT_TIMING := $(if $(GRADE),GRADE=$(GRADE) flat-timing,overrun-flat-timing)
+HANDOFF_FLAT_IR := $(if $(GRADE),GRADE=$(GRADE) flat-ir,overrun-flat-ir)
 
 handoff-flat: handoff-sources
 	@echo "handoff: flat timing from $(FLAT_REPORTS)"
-	for spef in $(PARTITION_RUN)/parasitics/SS.spef $(TOP_RUN)/parasitics/SS.spef; do \
-		test $(FLAT_REPORTS)/summary.txt -nt $$spef || { echo "handoff: FAIL  $(FLAT_REPORTS) is older than $$spef; run make $(HANDOFF_FLAT_TIMING)"; exit 1; }; \
-	done
+	scripts/handoff_files.py recorded $(FLAT_REPORTS)/inputs.sha256 --remedy "make $(HANDOFF_FLAT_TIMING)" \
+		$(foreach kind,netlist spef-ss spef-ff,--signed partition-$(kind) $(HANDOFF_PARTITION_FILES) $(kind) \
+			--signed top-$(kind) $(HANDOFF_TOP_FILES) $(kind)) \
+		--signed sdc-func $(HANDOFF_TOP_FILES) $(notdir $(TOP_FUNC_SDC)) \
+		--signed sdc-shift $(HANDOFF_TOP_FILES) $(notdir $(TOP_SHIFT_SDC))
 	mkdir -p $(HANDOFF)/flat_timing
-	cp $(FLAT_REPORTS)/*.rpt $(FLAT_REPORTS)/*.summary $(FLAT_REPORTS)/summary.txt $(HANDOFF)/flat_timing/
+	cp $(FLAT_REPORTS)/*.rpt $(FLAT_REPORTS)/*.summary $(FLAT_REPORTS)/summary.txt $(FLAT_REPORTS)/inputs.sha256 \
+		$(HANDOFF)/flat_timing/
 	cat $(HANDOFF)/flat_timing/summary.txt
 	@echo "handoff: flat drop from $(HANDOFF_FLAT_IR_DIR)"
-	test $(HANDOFF_FLAT_IR_DIR)/flat_ir.rpt -nt $(TOP_RUN)/power/instances.tsv \
-		|| { echo "handoff: FAIL  $(HANDOFF_FLAT_IR_DIR)/flat_ir.rpt is older than the top's power report; run make $(HANDOFF_FLAT_IR)"; exit 1; }
+	scripts/handoff_files.py recorded $(HANDOFF_FLAT_IR_DIR)/inputs.sha256 --remedy "make $(HANDOFF_FLAT_IR)" \
+		--signed partition-def $(HANDOFF_PARTITION_FILES) def --signed top-def $(HANDOFF_TOP_FILES) def \
+		--signed partition-power $(HANDOFF_PARTITION_FILES) power/instances.tsv \
+		--signed top-power $(HANDOFF_TOP_FILES) power/instances.tsv \
+		--signed partition-lef $(HANDOFF_TOP_FILES) search_partition.lef
 	mkdir -p $(HANDOFF)/flat_ir
-	cp $(HANDOFF_FLAT_IR_DIR)/flat_ir.rpt $(HANDOFF)/flat_ir/
+	cp $(HANDOFF_FLAT_IR_DIR)/flat_ir.rpt $(HANDOFF_FLAT_IR_DIR)/inputs.sha256 $(HANDOFF)/flat_ir/
+	grep '^flat IR drop: ' $(HANDOFF)/flat_ir/flat_ir.rpt
 
 # List every file with its size and checksum
 handoff-manifest: handoff-timing handoff-power handoff-flat
 	scripts/handoff_files.py manifest $(HANDOFF)
 
-# The base's hand-off also writes the grade's, in its own folder
+# The base's hand-off also writes the grade's and the derivative's, each in
+# its own folder
 handoff: handoff-manifest
 	$(if $(GRADE),,$(MAKE) --no-print-directory grade-handoff)
+	$(if $(GRADE),,$(MAKE) --no-print-directory compact-handoff)
+
+# Run the source step on a copy of the top's run with one gate resized in its
+# netlist, which must fail on that file, and compare a copy of the flat
+# timing's record with one hash changed, which must fail on that file
+HANDOFF_BAD_DIR := $(HANDOFF_WORK)/bad_copy
+HANDOFF_BAD_RUN := $(HANDOFF_BAD_DIR)/run
+HANDOFF_BAD_FILE := layout/final.v
+HANDOFF_RUN_FILES := report.json layout/final.v layout/final.def parasitics/SS.spef parasitics/FF.spef parasitics/TT.spef \
+	$(HANDOFF_REPORTS)
+RESIZE_GATE := !done && sub(/^ *INVx2_ASAP7_75t_SL /, " INVx3_ASAP7_75t_SL ") { done = 1 } { print }
+CHANGE_HASH := !done && $$1 == "partition-spef-ss" { $$2 = substr($$2, 2) substr($$2, 1, 1); done = 1 } { print }
+
+handoff-bad-copy:
+	@echo "handoff-bad-copy: resizing a gate of $(HANDOFF_BAD_FILE) in a copy of $(TOP_RUN)"
+	rm -rf $(HANDOFF_BAD_DIR)
+	mkdir -p $(foreach folder,layout parasitics ir power,$(HANDOFF_BAD_RUN)/$(folder))
+	for file in $(HANDOFF_RUN_FILES); do \
+		[ $$file = $(HANDOFF_BAD_FILE) ] || ln -s $(abspath $(TOP_RUN))/$$file $(HANDOFF_BAD_RUN)/$$file; \
+	done
+	awk '$(RESIZE_GATE)' $(TOP_RUN)/$(HANDOFF_BAD_FILE) > $(HANDOFF_BAD_RUN)/$(HANDOFF_BAD_FILE)
+	diff $(TOP_RUN)/$(HANDOFF_BAD_FILE) $(HANDOFF_BAD_RUN)/$(HANDOFF_BAD_FILE) > $(HANDOFF_BAD_DIR)/resized.diff || true
+	test "$$(grep -c '^[<>]' $(HANDOFF_BAD_DIR)/resized.diff)" -eq 2
+	if $(call handoff_sources,$(HANDOFF_BAD_RUN),$(HANDOFF_TOP_LAYOUT),$(HANDOFF_BAD_DIR)/boomslang.files,$(HANDOFF_TOP_JUDGED)) \
+		> $(HANDOFF_BAD_DIR)/sources.log 2>&1; then \
+		echo "handoff-bad-copy: FAIL  the copy with a resized gate passed, see $(HANDOFF_BAD_DIR)/sources.log"; exit 1; fi
+	grep -qF "handoff: FAIL  $(HANDOFF_BAD_RUN)/$(HANDOFF_BAD_FILE) differs from $(HANDOFF_TOP_LAYOUT)/final.v" \
+		$(HANDOFF_BAD_DIR)/sources.log && test ! -e $(HANDOFF_BAD_DIR)/boomslang.files || \
+		{ echo "handoff-bad-copy: FAIL  the copy did not fail on $(HANDOFF_BAD_RUN)/$(HANDOFF_BAD_FILE), see $(HANDOFF_BAD_DIR)/sources.log"; exit 1; }
+	@echo "handoff-bad-copy: the copy fails as it must: $$(grep -m 1 '^handoff: FAIL' $(HANDOFF_BAD_DIR)/sources.log | cut -c1-200)"
+	@echo "handoff-bad-copy: changing the partition's SS parasitics in a copy of $(FLAT_REPORTS)/inputs.sha256"
+	awk '$(CHANGE_HASH)' $(FLAT_REPORTS)/inputs.sha256 > $(HANDOFF_BAD_DIR)/flat_inputs.sha256
+	test "$$(diff $(FLAT_REPORTS)/inputs.sha256 $(HANDOFF_BAD_DIR)/flat_inputs.sha256 | grep -c '^[<>]')" -eq 2
+	if scripts/handoff_files.py recorded $(HANDOFF_BAD_DIR)/flat_inputs.sha256 \
+		$(foreach kind,netlist spef-ss spef-ff,--signed partition-$(kind) $(HANDOFF_PARTITION_FILES) $(kind)) \
+		> $(HANDOFF_BAD_DIR)/recorded.log 2>&1; then \
+		echo "handoff-bad-copy: FAIL  the changed record passed, see $(HANDOFF_BAD_DIR)/recorded.log"; exit 1; fi
+	grep -qF "handoff: FAIL  $$(scripts/handoff_files.py path $(HANDOFF_PARTITION_FILES) spef-ss) differs from the partition-spef-ss" \
+		$(HANDOFF_BAD_DIR)/recorded.log || \
+		{ echo "handoff-bad-copy: FAIL  the changed record did not fail on the partition's SS parasitics, see $(HANDOFF_BAD_DIR)/recorded.log"; exit 1; }
+	@echo "handoff-bad-copy: the changed record fails as it must: $$(grep -m 1 '^handoff: FAIL' $(HANDOFF_BAD_DIR)/recorded.log | cut -c1-200)"
 
 # Load the views as the integration will, and compare the manifest
 # Asked together with handoff, the check waits for it; alone it checks what stands.
@@ -149,21 +209,26 @@ handoff-check: $(filter handoff,$(MAKECMDGOALS))
 	SLOW_CELL_LIBS="$(TOP_CELL_LIBS)" FAST_CELL_LIBS="$(HANDOFF_FAST_CELL_LIBS)" \
 	TYPICAL_CELL_LIBS="$(HANDOFF_TYPICAL_CELL_LIBS)" PARTITION_LIBS="$(SLOW_LIBS)" TOP_SIZE="$(HANDOFF_TOP_SIZE)" \
 	PARTITION_SIZE="$(HANDOFF_PARTITION_SIZE)" FEED_MAP=$(FEED_MAP) scripts/check_handoff.sh $(HANDOFF)
-	$(MAKE) --no-print-directory supply-grid CHECK_TOP_DEF=$(HANDOFF_TOP_LAYOUT)/final.def
+	layout=$$(scripts/handoff_files.py path $(HANDOFF_TOP_FILES) def); \
+		$(MAKE) --no-print-directory supply-grid CHECK_TOP_DEF=$$layout
+	$(MAKE) --no-print-directory handoff-bad-copy
 	$(if $(GRADE),,$(MAKE) --no-print-directory grade-handoff-check)
+	$(if $(GRADE),,$(MAKE) --no-print-directory compact-handoff-check)
 
 # Rebuild every level to GDS and the ECO on the top, sign each off, then run
 # the project's own checks of the bases and of the ECO; the 1.25 GHz grade's
-# levels are built and judged beside them, in their own folders
-# The runs go in three waves, since a top's run reads its partition's: both
-# partitions, then both tops and the ECO, then the own checks of each grade.
-SIGNOFF_JOBS ?= 5
+# and the derivative's levels are built and judged beside them, in their own
+# folders
+# The runs go in three waves, since a top's run reads its partition's: the
+# three partitions, then the three tops and the ECO, then the own checks of
+# each build.
+SIGNOFF_JOBS ?= 4
 
 signoff: platform
-	$(MAKE) --no-print-directory -j2 layout-levels grade-layout-levels
-	$(MAKE) --no-print-directory -j2 signoff-partition grade-signoff-partition
-	$(MAKE) --no-print-directory -j3 signoff-top signoff-overrun grade-signoff-top
-	$(MAKE) --no-print-directory -j2 own-checks grade-own-checks
+	$(MAKE) --no-print-directory -j3 layout-levels grade-layout-levels compact-layout-levels
+	$(MAKE) --no-print-directory -j3 signoff-partition grade-signoff-partition compact-signoff-partition
+	$(MAKE) --no-print-directory -j4 signoff-top signoff-overrun grade-signoff-top compact-signoff-top
+	$(MAKE) --no-print-directory -j3 own-checks grade-own-checks compact-own-checks
 
 # Every layout of one grade, and the ECO on the base's top
 layout-levels: layout-partition
@@ -176,10 +241,11 @@ own-checks:
 	$(MAKE) checks
 	$(if $(GRADE),,$(MAKE) eco-checks)
 
-# Release runs of both bases, the ECO and both levels of the grade, after make
-# signoff, side by side; nothing may be open in them
+# Release runs of both bases, the ECO and both levels of the grade and of the
+# derivative, after make signoff, side by side; nothing may be open in them
 RELEASE_RUNS := search_partition:partition boomslang:top boomslang_overrun:eco \
-	search_partition$(GRADE_SUFFIX):partition boomslang$(GRADE_SUFFIX):top
+	search_partition$(GRADE_SUFFIX):partition boomslang$(GRADE_SUFFIX):top \
+	search_partition$(COMPACT_SUFFIX):partition boomslang$(COMPACT_SUFFIX):top
 
 release:
 	@failed=; pids=; \
@@ -187,6 +253,7 @@ release:
 		name=$${run%%:*}; \
 		case $$name in \
 			*$(GRADE_SUFFIX)) folders="-D partition=$(GRADE_PARTITION) -D top=$(GRADE_TOP)";; \
+			*$(COMPACT_SUFFIX)) folders="-D partition=$(COMPACT_PARTITION) -D top=$(COMPACT_TOP)";; \
 			*) folders="-D partition=$(PARTITION) -D top=$(TOP) -D eco=$(ECO)";; \
 		esac; \
 		case $${run#*:} in \
@@ -203,4 +270,4 @@ release:
 		tail -n 1 build/signoff/$${entry#*:}_release.log; \
 	done; \
 	if [ -n "$$failed" ]; then echo "release: not released:$$failed"; exit 1; fi; \
-	echo "release: both bases, the ECO and both levels of the grade released"
+	echo "release: both bases, the ECO, and both levels of the grade and of the derivative released"

@@ -37,7 +37,7 @@ for level in search_partition boomslang; do
         fi
     done
 done
-for file in flat_timing/summary.txt MANIFEST.txt; do
+for file in flat_timing/summary.txt flat_timing/inputs.sha256 flat_ir/flat_ir.rpt flat_ir/inputs.sha256 MANIFEST.txt; do
     if [ ! -s "$handoff/$file" ]; then
         echo "check-handoff: FAIL  missing or empty $handoff/$file"
         missing=$((missing + 1))

@@ -24,13 +24,36 @@ fail() {
 for tool in python3 openroad timeout /usr/bin/time; do
     command -v "$tool" > /dev/null || fail "$tool is not installed"
 done
+sources=${FLAT_IR_SOURCES:-signoff/boomslang.feed.toml}
 for file in "$top_def" "$partition_def" "$FLAT_IR_TOP_POWER" "$FLAT_IR_PARTITION_POWER" "$FLAT_IR_PARTITION_LEF" \
-    "$FLAT_IR_UNITS_LIB" "$PLATFORM_DIR/setRC.tcl" $TECH_LEF $CELL_LEFS $MACRO_LEFS; do
+    "$FLAT_IR_UNITS_LIB" "$PLATFORM_DIR/setRC.tcl" $TECH_LEF $CELL_LEFS $MACRO_LEFS "$sources" \
+    signoff/search_partition.limits.toml scripts/flat_ir_merge.py scripts/flat_ir.tcl; do
     [ -f "$file" ] || fail "missing input $file"
 done
 rm -rf "$out"
 mkdir -p "$out"
 echo "flat_ir: top $top_def, partition $partition_def"
+
+# Note each file that the merge and the session read, with its hash
+# The record is kept beside the report once the session has given a verdict.
+record() {
+    local role=$1 file
+    shift
+    for file in "$@"; do
+        printf '%s %s\n' "$role" "$(sha256sum "$file")" >> "$out/inputs.partial"
+    done
+}
+record top-def "$top_def"
+record partition-def "$partition_def"
+record top-power "$FLAT_IR_TOP_POWER"
+record partition-power "$FLAT_IR_PARTITION_POWER"
+record partition-lef "$FLAT_IR_PARTITION_LEF"
+record lef $TECH_LEF $CELL_LEFS $MACRO_LEFS
+record units-library "$FLAT_IR_UNITS_LIB"
+record rc-settings "$PLATFORM_DIR/setRC.tcl"
+record sources "$sources"
+record macro-power signoff/search_partition.limits.toml
+record script scripts/flat_ir_merge.py scripts/flat_ir.tcl
 
 # Merge the partitions into the top
 lef_arguments=()
@@ -39,7 +62,7 @@ for lef in $TECH_LEF $CELL_LEFS $MACRO_LEFS "$FLAT_IR_PARTITION_LEF"; do
 done
 python3 scripts/flat_ir_merge.py --top-def "$top_def" --partition-def "$partition_def" \
     --top-power "$FLAT_IR_TOP_POWER" --partition-power "$FLAT_IR_PARTITION_POWER" "${lef_arguments[@]}" \
-    --sources signoff/boomslang.feed.toml --macro-power signoff/search_partition.limits.toml \
+    --sources "$sources" --macro-power signoff/search_partition.limits.toml \
     --sram-mw $FLAT_IR_SRAM_MW --out "$out" \
     || fail "merge of the layouts"
 
@@ -62,5 +85,7 @@ if grep -E "^\[(ERROR|WARNING) PSM|^\[ERROR" "$out/session.txt" > "$out/problems
     fail "the solver reported $(wc -l < "$out/problems.txt") errors or warnings, see $out/problems.txt"
 fi
 grep -q "^flat IR drop: " "$out/flat_ir.rpt" 2> /dev/null || fail "the session wrote no verdict (exit $status)"
+mv "$out/inputs.partial" "$out/inputs.sha256"
+echo "flat_ir: $(wc -l < "$out/inputs.sha256") files read, with their hashes in $out/inputs.sha256"
 [ "$status" -eq 0 ] || fail "flat IR drop above a limit or the session failed (exit $status), see $out/flat_ir.rpt"
 echo "flat_ir: pass, report in $out/flat_ir.rpt"

@@ -30,14 +30,16 @@ mkdir -p "$folder"
 # Find a level's final netlist and SPEF of each corner
 # The files are the level's sign-off run's, and scripts/signed_files.py fails
 # where the run's copies differ from the layout. The estimated mode is a trial
-# on a layout in progress: a level without a matching run takes its own final
-# files, or else is estimated from its last placed stage.
+# on a layout in progress: a level without a matching run takes the last stage
+# of its current layout, with its final files where that is the final stage,
+# else with parasitics estimated on that stage if it is placed.
 # FLAT_TOP_NAME names another build of the top, such as an ECO's or a speed
 # grade's, FLAT_PARTITION_NAME another build of the partition, and
 # FLAT_SDC_NAME the top's constraints.
 find_level() {
-    local name=$1 level_dir=build/$1 run_dir=build/signoff/$1 files
-    netlist= slow_spef= fast_spef=
+    local name=$1 role=$2 level_dir=build/$1 run_dir=build/signoff/$1 stem=${1##*/} files last flow_level=search_partition
+    [ "$role" = partition ] || flow_level=boomslang
+    netlist= slow_spef= fast_spef= database=
     if [ "$parasitics" = extracted ]; then
         files=$(scripts/signed_files.py "$run_dir" "$level_dir" netlist spef-ss spef-ff) || {
             echo "flat: FAIL  no files of $name from $run_dir"
@@ -46,44 +48,67 @@ find_level() {
         { read -r netlist; read -r slow_spef; read -r fast_spef; } <<< "$files"
     elif files=$(scripts/signed_files.py "$run_dir" "$level_dir" netlist spef-ss spef-ff 2> /dev/null); then
         { read -r netlist; read -r slow_spef; read -r fast_spef; } <<< "$files"
-    elif [ -f "$level_dir/final.v" ] && [ -f "$level_dir/final.spef" ]; then
-        netlist=$level_dir/final.v
-        slow_spef=$level_dir/final.spef
-        fast_spef=$level_dir/final.spef
     else
-        # Take stages in order while each is newer than the one before
-        local stage last=
-        for stage in "$level_dir"/[0-9]_*.odb; do
-            [ -f "$stage" ] || continue
-            if [ -n "$last" ] && [ "$last" -nt "$stage" ]; then
-                break
-            fi
-            last=$stage
-        done
+        # Find the last stage built from the present database of the one before
+        last=$(scripts/current_stage.py "$level_dir") || {
+            echo "flat: FAIL  $name has no matching sign-off run and no current stage"
+            exit 1
+        }
+        database=$last
         case $last in
+            */final.odb)
+                netlist=$level_dir/final.v
+                slow_spef=$level_dir/final.spef
+                fast_spef=$slow_spef
+                ;;
             */[4-9]_*)
                 netlist=${last%.odb}.v
-                slow_spef=$folder/${name}_estimated.spef
+                slow_spef=$folder/${stem}_estimated.spef
                 fast_spef=$slow_spef
                 echo "flat: estimating the parasitics of $last"
-                LEVEL=$name ESTIMATE_DB=$last ESTIMATE_SPEF=$slow_spef \
-                    $timer -log "$folder/${name}_estimate.log" scripts/flat_estimate.tcl > /dev/null || {
-                    echo "flat: FAIL  estimate of $name, see $folder/${name}_estimate.log"
+                LEVEL=$flow_level ESTIMATE_DB=$last ESTIMATE_SPEF=$slow_spef \
+                    $timer -log "$folder/${stem}_estimate.log" scripts/flat_estimate.tcl > /dev/null || {
+                    echo "flat: FAIL  estimate of $name, see $folder/${stem}_estimate.log"
                     exit 1
                 }
                 ;;
             *)
-                echo "flat: FAIL  $name has no matching sign-off run and no placed stage"
+                echo "flat: FAIL  the current layout of $name ends at $last, before placement"
                 exit 1
                 ;;
         esac
     fi
     echo "flat: $name from $netlist, $slow_spef and $fast_spef"
+
+    # Note each file with its hash
+    record "$role-netlist" "$netlist"
+    record "$role-spef-ss" "$slow_spef"
+    record "$role-spef-ff" "$fast_spef"
+    [ -z "$database" ] || record "$role-database" "$database"
 }
-find_level "$partition_name"
+
+# Add a file that the sessions read to the run's record
+# The record is moved beside the reports once every session has finished.
+record() {
+    local role=$1 file
+    shift
+    for file in "$@"; do
+        [ -f "$file" ] || {
+            echo "flat: FAIL  missing $file"
+            exit 1
+        }
+        printf '%s %s\n' "$role" "$(sha256sum "$file")" >> "$folder/inputs.partial"
+    done
+}
+find_level "$partition_name" partition
 partition_netlist=$netlist partition_slow=$slow_spef partition_fast=$fast_spef
-find_level "$top_name"
+find_level "$top_name" top
 top_netlist=$netlist top_slow=$slow_spef top_fast=$fast_spef
+record sdc-func "constraints/${sdc_name}_func.sdc"
+record sdc-shift "constraints/${sdc_name}_shift.sdc"
+record library-ss $SLOW_LIBS
+record library-ff $FAST_LIBS
+record script scripts/flat_timing.tcl
 
 # Time each mode and corner in a session of its own, side by side
 pids=()
@@ -121,6 +146,21 @@ for mode in func shift; do
     done
 done
 cat "$folder"/*.summary > "$folder/summary.txt" 2>/dev/null || true
+
+# Keep the record of the files read once all four sessions have reported
+complete=1
+for mode in func shift; do
+    for corner in ss ff; do
+        summary=$folder/${mode}_$corner.summary
+        [ -f "$summary" ] && [ "$(grep -c '^flat: \(pass\|FAIL\) ' "$summary")" -eq 2 ] || complete=0
+    done
+done
+if [ $complete -eq 1 ]; then
+    mv "$folder/inputs.partial" "$folder/inputs.sha256"
+    echo "flat: $(wc -l < "$folder/inputs.sha256") files read, with their hashes in $folder/inputs.sha256"
+else
+    echo "flat: no record of the files read, since a session did not report"
+fi
 echo "flat: $parasitics parasitics, worst paths in $folder/*.rpt, took $((SECONDS - start)) s"
 if [ $failures -gt 0 ] || [ $status -ne 0 ]; then
     echo "flat: FAIL  $failures of 4 mode and corner runs"

@@ -1,11 +1,16 @@
 #!/usr/bin/env python3
-"""Hand-off sources, power summary and manifest"""
+"""Hand-off sources, copies, flat run records, power summary and manifest"""
 
 import argparse
 import hashlib
 import json
 import os
+import re
+import subprocess
 import sys
+
+SIGNED_KINDS = ("netlist", "def", "spef-ss", "spef-ff", "spef-tt")
+DIGESTS = {}
 
 
 def fail(message):
@@ -14,11 +19,13 @@ def fail(message):
 
 
 def sha256(path):
-    digest = hashlib.sha256()
-    with open(path, "rb") as source:
-        for block in iter(lambda: source.read(1 << 20), b""):
-            digest.update(block)
-    return digest.hexdigest()
+    if path not in DIGESTS:
+        digest = hashlib.sha256()
+        with open(path, "rb") as source:
+            for block in iter(lambda: source.read(1 << 20), b""):
+                digest.update(block)
+        DIGESTS[path] = digest.hexdigest()
+    return DIGESTS[path]
 
 
 def read_run(run):
@@ -29,29 +36,141 @@ def read_run(run):
         return json.load(source)
 
 
+def read_list(listing):
+    """Kinds of a level's list, each with its hash and path"""
+    if not os.path.isfile(listing):
+        fail(f"no list {listing}; run make handoff-sources")
+    entries = {}
+    with open(listing) as text:
+        for number, line in enumerate(text, 1):
+            words = line.rstrip("\n").split(" ", 2)
+            if len(words) != 3 or not re.fullmatch(r"[0-9a-f]{64}", words[1]):
+                fail(f"{listing} line {number} is not understood: {line.rstrip()}")
+            entries[words[0]] = (words[1], words[2])
+    return entries
+
+
+def listed(entries, listing, kind):
+    """Path of one kind, unless the file is missing or has changed since it was listed"""
+    if kind not in entries:
+        fail(f"{listing} lists no {kind}")
+    digest, path = entries[kind]
+    if not os.path.isfile(path):
+        fail(f"{path}, the {kind} of {listing}, is missing")
+    if sha256(path) != digest:
+        fail(f"{path}, the {kind} of {listing}, has changed since it was checked against its sign-off run")
+    return path
+
+
 def sources(arguments):
-    """Fail unless each layout file is the one that the sign-off run judged"""
-    run = read_run(arguments.run)
+    """Check a level's files against its sign-off run and list them with their hashes"""
+    run_folder = arguments.run.rstrip("/")
+    run = read_run(run_folder)
     inputs = run.get("inputs", {})
-    print(f"handoff: sign-off run {arguments.run} of {run.get('name')}, verdict {run.get('verdict')}")
-    for path in arguments.files:
+    print(f"handoff: sign-off run {run_folder} of {run.get('name')}, verdict {run.get('verdict')}")
+    entries = []
+
+    # Take the run's netlist, DEF and parasitics where they hold to the level's layout
+    script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "signed_files.py")
+    signed = subprocess.run([script, run_folder, arguments.level, *SIGNED_KINDS], capture_output=True, text=True)
+    messages = signed.stderr.splitlines()
+    for line in messages:
+        if not line.startswith("signed: FAIL"):
+            print(line)
+    if signed.returncode != 0:
+        reasons = [line.split("FAIL", 1)[1].strip() for line in messages if line.startswith("signed: FAIL")]
+        fail(reasons[0] if reasons else f"{script} ended with {signed.returncode}")
+    paths = signed.stdout.split()
+    if len(paths) != len(SIGNED_KINDS):
+        fail(f"{script} gave {len(paths)} files for the {len(SIGNED_KINDS)} kinds {' '.join(SIGNED_KINDS)}")
+    entries.extend(zip(SIGNED_KINDS, paths))
+
+    # Check the files that the run read from the level against its record
+    for path in arguments.judged:
         if not os.path.isfile(path):
             fail(f"missing {path}")
         if path not in inputs:
-            fail(f"{path} is not among the inputs of {arguments.run}")
+            fail(f"{path} is not among the inputs of {run_folder}")
         if sha256(path) != inputs[path]:
-            fail(f"{path} has changed since {arguments.run} judged it; run its sign-off again")
+            fail(f"{path} has changed since {run_folder} judged it; run its sign-off again")
         print(f"handoff: {path} is the one judged")
-    # Name the copies that are one file, such as one extraction for every corner
-    copies = {}
-    for path in arguments.copies:
+        entries.append((os.path.basename(path), path))
+
+    # Take the run's own reports
+    for name in arguments.reports:
+        path = os.path.join(run_folder, name)
         if not os.path.isfile(path) or os.path.getsize(path) == 0:
             fail(f"missing or empty {path}")
+        entries.append((name, path))
+
+    # Write the list, noting the kinds that are one file
+    kinds = [kind for kind, _ in entries]
+    repeated = sorted({kind for kind in kinds if kinds.count(kind) > 1})
+    if repeated:
+        fail(f"two files of the kind {', '.join(repeated)}")
+    copies = {}
+    for kind, path in entries:
         copies.setdefault(sha256(path), []).append(path)
     for paths in copies.values():
         if len(paths) > 1:
             print(f"handoff: {', '.join(paths)} are one file")
-    print(f"handoff: {len(arguments.copies)} files of the run present")
+    with open(arguments.list, "w") as out:
+        for kind, path in entries:
+            out.write(f"{kind} {sha256(path)} {path}\n")
+    print(f"handoff: {len(entries)} files of {arguments.level} and {run_folder} listed in {arguments.list}")
+
+
+def copy(arguments):
+    """Copy listed files, each exactly as it was listed"""
+    entries = read_list(arguments.list)
+    for pair in arguments.pairs:
+        kind, separator, destination = pair.partition("=")
+        if not separator or not destination:
+            fail(f"'{pair}' is not KIND=DESTINATION")
+        path = listed(entries, arguments.list, kind)
+        if destination.endswith("/") or os.path.isdir(destination):
+            destination = os.path.join(destination, os.path.basename(path))
+        digest = hashlib.sha256()
+        with open(path, "rb") as source, open(destination, "wb") as target:
+            for block in iter(lambda: source.read(1 << 20), b""):
+                digest.update(block)
+                target.write(block)
+        if digest.hexdigest() != entries[kind][0]:
+            fail(f"{path}, the {kind} of {arguments.list}, changed while it was copied to {destination}")
+        print(f"handoff: {path} to {destination}")
+
+
+def path(arguments):
+    """Print the path of one listed kind"""
+    print(listed(read_list(arguments.list), arguments.list, arguments.kind))
+
+
+def recorded(arguments):
+    """Fail unless a flat run's record holds the listed files in their roles"""
+    record = arguments.record
+    where = os.path.dirname(record)
+    if not os.path.isfile(record):
+        fail(f"{where} has no record {os.path.basename(record)} of the files that it read; run {arguments.remedy}")
+    read = {}
+    with open(record) as text:
+        for number, line in enumerate(text, 1):
+            words = line.split(None, 2)
+            if len(words) != 3 or not re.fullmatch(r"[0-9a-f]{64}", words[1]):
+                fail(f"{record} line {number} is not understood: {line.rstrip()}")
+            read.setdefault(words[0], []).append((words[1], words[2].strip()))
+    lists = {}
+    for role, listing, kind in arguments.signed:
+        entries = lists.setdefault(listing, read_list(listing))
+        path = listed(entries, listing, kind)
+        found = read.get(role, [])
+        if len(found) != 1:
+            fail(f"{record} holds {len(found)} files as {role}, where {path} was expected; run {arguments.remedy}")
+        digest, their_path = found[0]
+        if digest != entries[kind][0]:
+            fail(f"{path} differs from the {role} that {where} read ({their_path}, sha256 {digest[:16]} against "
+                 f"{entries[kind][0][:16]} now); run {arguments.remedy}")
+        print(f"handoff: {where} read {path} as its {role}")
+    print(f"handoff: {where} read all {len(arguments.signed)} files of the hand-off that it takes")
 
 
 def power(arguments):
@@ -107,9 +226,25 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
     command = commands.add_parser("sources")
     command.add_argument("run", help="folder of a whole sign-off run")
-    command.add_argument("files", nargs="*", help="layout files that the run must have judged")
-    command.add_argument("--copy", dest="copies", action="append", default=[], help="file that the run wrote")
+    command.add_argument("level", help="folder of the level's layout")
+    command.add_argument("list", help="list to write")
+    command.add_argument("judged", nargs="*", help="files of the level that the run must have judged")
+    command.add_argument("--report", dest="reports", action="append", default=[], help="report of the run, within it")
     command.set_defaults(action=sources)
+    command = commands.add_parser("copy")
+    command.add_argument("list")
+    command.add_argument("pairs", nargs="+", metavar="KIND=DESTINATION")
+    command.set_defaults(action=copy)
+    command = commands.add_parser("path")
+    command.add_argument("list")
+    command.add_argument("kind")
+    command.set_defaults(action=path)
+    command = commands.add_parser("recorded")
+    command.add_argument("record", help="a flat run's record of the files that it read")
+    command.add_argument("--signed", nargs=3, action="append", default=[], required=True,
+                         metavar=("ROLE", "LIST", "KIND"), help="role in the record, and the listed file it must be")
+    command.add_argument("--remedy", default="the flat run again", help="command that writes a fresh record")
+    command.set_defaults(action=recorded)
     command = commands.add_parser("power")
     command.add_argument("run")
     command.add_argument("output")

@@ -9,7 +9,7 @@ import os
 import re
 import sys
 
-KINDS = ("netlist", "def", "spef-ss", "spef-ff")
+KINDS = ("netlist", "def", "spef-ss", "spef-ff", "spef-tt")
 
 
 def fail(message):
