@@ -77,6 +77,9 @@ figures-power:
 		--out $(FIGURES_DIR)/power.figures
 
 # Pin tables for the integration notes
+# The grade keeps the base's pins, and the derivative has tables of its own.
+PIN_TABLES := $(if $(filter _compact,$(GRADE)),$(GRADE))
+
 figures-pins:
 	@mkdir -p $(FIGURES_DIR)
 	@failed=0; \
@@ -85,12 +88,13 @@ figures-pins:
 	scripts/pin_table.py "$(FIGURE_PARTITION_DEF)" --lef $(TECH_LEF) $(foreach lef,$(wildcard $(PARTITION_VIEWS)/search_partition.lef),--lef $(lef)) \
 		--out $(FIGURES_DIR)/pins_search_partition.rst || failed=1; \
 	for level in boomslang search_partition; do \
-		cmp -s $(FIGURES_DIR)/pins_$$level.rst doc/pins_$$level.rst \
-			|| { echo "figures: FAIL  doc/pins_$$level.rst differs from the final layout; run make doc-pins"; failed=1; }; \
+		cmp -s $(FIGURES_DIR)/pins_$$level.rst doc/pins_$$level$(PIN_TABLES).rst \
+			|| { echo "figures: FAIL  doc/pins_$$level$(PIN_TABLES).rst differs from the final layout; run make doc-pins"; failed=1; }; \
 	done; \
 	exit $$failed
 
 # Copy the pin tables into the integration notes
 doc-pins:
 	$(MAKE) --no-print-directory figures-pins || true
-	cp $(FIGURES_DIR)/pins_boomslang.rst $(FIGURES_DIR)/pins_search_partition.rst doc/
+	cp $(FIGURES_DIR)/pins_boomslang.rst doc/pins_boomslang$(PIN_TABLES).rst
+	cp $(FIGURES_DIR)/pins_search_partition.rst doc/pins_search_partition$(PIN_TABLES).rst
