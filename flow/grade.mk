@@ -65,7 +65,7 @@ drop-in:
 	@echo "drop-in: the copy with recon_valid moved by 0.144 um fails as it must"
 
 # The grade's own checks are the base's and the drop-in comparison
-ifneq ($(GRADE),)
+ifeq ($(GRADE),$(GRADE_SUFFIX))
 OWN_CHECKS += drop-in
 endif
 

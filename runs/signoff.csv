@@ -31,6 +31,22 @@ boomslang_1250mhz,setup_slack_ns,0.051993
 boomslang_1250mhz,synth_cells,15651
 boomslang_1250mhz,timed_endpoints,30042
 boomslang_1250mhz,wire_length_um,331570
+boomslang_compact,bench_candidates_per_cycle,8
+boomslang_compact,bench_cycles_per_mb,1083.6
+boomslang_compact,cell_area_um2,3781.99
+boomslang_compact,core_area_um2,42981.4
+boomslang_compact,cycles_per_macroblock_at_8,1083.6
+boomslang_compact,die_area_um2,78752.3
+boomslang_compact,excepted_endpoints,364
+boomslang_compact,exceptions,14
+boomslang_compact,hold_slack_ns,0.008547
+boomslang_compact,max_delays_ns,0.909
+boomslang_compact,period_ns,0.909
+boomslang_compact,power_mw,258.743
+boomslang_compact,setup_slack_ns,0.101655
+boomslang_compact,synth_cells,15437
+boomslang_compact,timed_endpoints,30042
+boomslang_compact,wire_length_um,320941
 boomslang_overrun,bench_candidates_per_cycle,8
 boomslang_overrun,bench_cycles_per_mb,1083.6
 boomslang_overrun,cell_area_um2,3759.19
@@ -75,3 +91,17 @@ search_partition_1250mhz,setup_slack_ns,0.060695
 search_partition_1250mhz,synth_cells,12192
 search_partition_1250mhz,timed_endpoints,16128
 search_partition_1250mhz,wire_length_um,113196
+search_partition_compact,bench_candidates_per_cycle,8
+search_partition_compact,bench_cycles_per_mb,1083.6
+search_partition_compact,cell_area_um2,2531.54
+search_partition_compact,core_area_um2,4158.74
+search_partition_compact,die_area_um2,8297.3
+search_partition_compact,excepted_endpoints,0
+search_partition_compact,exceptions,2
+search_partition_compact,hold_slack_ns,0.003886
+search_partition_compact,period_ns,0.909
+search_partition_compact,power_mw,31.7729
+search_partition_compact,setup_slack_ns,0.162561
+search_partition_compact,synth_cells,12249
+search_partition_compact,timed_endpoints,16116
+search_partition_compact,wire_length_um,103378

@@ -88,8 +88,8 @@ figures-pins:
 	scripts/pin_table.py "$(FIGURE_PARTITION_DEF)" --lef $(TECH_LEF) $(foreach lef,$(wildcard $(PARTITION_VIEWS)/search_partition.lef),--lef $(lef)) \
 		--out $(FIGURES_DIR)/pins_search_partition.rst || failed=1; \
 	for level in boomslang search_partition; do \
-		cmp -s $(FIGURES_DIR)/pins_$$level.rst doc/pins_$$level$(PIN_TABLES).rst \
-			|| { echo "figures: FAIL  doc/pins_$$level$(PIN_TABLES).rst differs from the final layout; run make doc-pins"; failed=1; }; \
+		cmp -s $(FIGURES_DIR)/pins_$$level.rst doc/pins_$${level}$(PIN_TABLES).rst \
+			|| { echo "figures: FAIL  doc/pins_$${level}$(PIN_TABLES).rst differs from the final layout; run make doc-pins"; failed=1; }; \
 	done; \
 	exit $$failed
 
