@@ -601,6 +601,121 @@ pin shapes and positions on the south and west edges, and supply bump shapes;
 difference. The partition keeps its outline of 99.036 x 92.340 um, and its
 macro and pin placement may differ from the base's.
 
+The area-reduced derivative
+---------------------------
+
+A second chip takes the 1.1 GHz block in a smaller slot. The derivative has
+the released block's function, that is the frozen sources with
+``STATUS.weights_overrun`` made in gates, and the same modules, ports, pin
+order, clocks, modes, constraints and targets. Only the outlines, the
+starting utilization that they imply, the pin spacing and the supply bumps
+differ. The top must fit in 79,500 um\ :sup:`2` and the partition in
+8,300 um\ :sup:`2`, with the supply budget of the released block (32.4 mW
+per partition, 265.5 mW for the block on the workload). The sign-off
+configurations, build folders and hand-off folder carry the suffix
+``_compact``; the modules keep their names.
+
+The derivative is built from its own copy of the sources: the frozen tree,
+then the patch in ``eco/overrun/``, synthesized as ordinary logic. That copy
+holds exactly what the ECO's copy holds (``make compact-tree-equal``), so it
+runs the testbench with the overrun case. No grade patch goes in. Its layout
+settings in ``flow/search_partition/grade_compact.tcl`` and
+``flow/boomslang/grade_compact.tcl`` replace the base's where they differ.
+
+Partition floorplan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The arrangement is the released one: window banks in the edge columns, the
+current-store pair at the north of the centre opening south onto the
+difference lanes, the interface on the south edge. The height stays at
+92.340 um, since it is set by two window banks in a column. The width is the
+widest on the 0.054 um site grid within the goal: 8,300 / 92.340 =
+89.885 um, so 89.856 um (1,664 sites) and 8,297.3 um\ :sup:`2`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - released
+     - derivative
+   * - die
+     - 99.036 x 92.340 um
+     - 89.856 x 92.340 um
+   * - core, 1.08 um margin
+     - 96.876 x 90.180 um
+     - 87.696 x 90.180 um
+   * - each edge column with its halos
+     - 20.72 um
+     - 20.72 um
+   * - centre between the columns
+     - 55.436 um
+     - 46.256 um
+   * - current-store pair with halos and its 8 um channel
+     - 45.44 um
+     - 45.44 um, 0.82 um to spare
+   * - area outside the macros and halos
+     - 3,938 um\ :sup:`2`
+     - 3,110 um\ :sup:`2`
+   * - starting utilization (2,047 um\ :sup:`2` of cells)
+     - 52%
+     - 66%
+   * - interface pins on M5
+     - 307, 0.144 um apart
+     - 307, 0.096 um apart
+
+The keep-outs are those of the base: 2 um halos round every macro and at the
+core edge. The narrower centre spreads the interface pins over two M5 tracks
+each instead of three. Scan flops and port buffers bring the cells to about
+76% of the free area before the tree, so global placement aims at a density
+of 0.82. Global routing after the tree found the layout no more crowded than
+the base's (2 tracks over the reserve against 8, none short), and the
+partition ends at about 81% of the free area with its tree and hold buffers.
+The ECO stage repairs hold to 7 ps, since sign-off timed a current-store data
+pin at FF 2.5 ps below the flow's own extraction.
+
+Top floorplan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top follows the partitions. The column pitch is the partition width plus
+at least 3 um, snapped up to 0.432 um (nine M5 pitches), so that every
+partition's pins fall on the top's M5 tracks: 92.880 um, leaving channels of
+3.024 um. Four columns and the 1.296 um edge margins give 371.088 um, and the
+height stays at 212.220 um with the spine of 84 rows, because the east-west
+nets at the busiest cut do not depend on the width. Global routing after the
+tree found no gcell edge short of tracks, with the tightest spot at 114% of
+what detailed routing can fill by the west column, so the spine keeps its 84
+rows. The top is 78,752 um\ :sup:`2`, 0.9% below the goal, and 1.75:1. The
+343 stream pins keep the base's order and bit order on M7, 1.024 um apart
+instead of 1.152 um; the west pins stand in the spine as in the base. The
+ECO stage repairs hold to 14 ps, as in the 1.25 GHz grade, because the input
+ports' hold reads lower in flat timing than at the top alone.
+
+Power grid and bumps of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The M7 straps keep their rule of one pattern landing alike on every
+partition: their pitch is 10.320 um, a ninth of the column pitch, so each of
+a partition's 17 M6 straps per rail again takes nine V6 landings, 153 per
+rail. The bump map is laid out again for the narrower die on the base's pad
+rule (16 um pads at least 27 um apart, eight staggered rows, each bump on an
+M9 strap of its rail) in ``flow/boomslang/feed_map_compact.csv``: 52 VDD and
+56 VSS bumps, against 60 of each on the released block. That map is the
+derivative's statement of the chip's bumps. The drop is shared as in the
+base, 1.5% per level and rail and 3% flat, with at least 2.5 mW per
+``fakeram_256x64`` and 1.5 mW per ``fakeram7_128x64``.
+
+Spare cells of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative keeps the released counts, 12 groups (168 cells) per partition
+and 36 groups (504 cells) at the top, so a later fix has the same resources.
+At the released pitch the narrower lanes would hold only 6 groups, so the
+settings fix a grid of three columns and four rows over the difference lanes
+and the write path, and 17 groups along the spine, 17 in the south band and 2
+over the register file at the top. Every level's placement stops on another
+count.
+
 RTL freeze
 ----------
 

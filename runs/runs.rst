@@ -441,6 +441,27 @@ timing at that stage unless the row says sign-off. Area is the die.
      - 0
      - 408.8 x 212.2 um
 
+   * - C1
+     - partition, derivative
+     - dec6697
+     - sign-off (PASS, recorded, 31.77 mW, 8,297.3 um2)
+     - +162.6
+     - 0
+     - +3.9
+     - 2 tracks over reserve, none over capacity
+     - 0
+     - 89.9 x 92.3 um
+   * - C1
+     - top, derivative
+     - dec6697
+     - sign-off (PASS, recorded, 258.7 mW, 78,752 um2)
+     - +101.7
+     - 0
+     - +8.5
+     - 3,259 tracks over reserve, none over capacity
+     - 0
+     - 371.1 x 212.2 um
+
 Records
 -------
 
@@ -475,3 +496,4 @@ Records
 * G3: the 1.25 GHz grade within the 1.1 GHz block's power
 * P10, T10, E3, G3: release 1.4 in the working tree
 * F6, R5, H5: release 1.4 from a fresh clone
+* C1: the area-reduced derivative, and the released builds unchanged
