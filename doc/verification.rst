@@ -200,6 +200,19 @@ The latency check's RTL run uses the frozen sources, which the grade's patch
 leaves cycle for cycle the same at the ports; the grade's latencies are
 measured on its routed netlists.
 
+The area-reduced derivative
+---------------------------
+
+The derivative's copy of the sources holds exactly what the ECO's copy holds,
+which ``make compact-tree-equal`` shows in CI, so the ECO's bench runs in CI
+stand for it there. Its own sign-off configurations run the bench with the
+overrun case, coverage, mutants and the gate-level runs on its synthesized
+and routed netlists, and ``make compact-checks`` runs every own check of the
+base on its builds, held to its own floorplan settings and bump map, with
+``make compact-floorplan-crossed`` beside them: the partition's floorplan
+check must fail each build on the other's outline and utilization, and the
+base's bump map must fail the derivative's die.
+
 Timing sweeps
 -------------
 
