@@ -45,7 +45,8 @@ done
 # The derivative's copy of the sources, equal to the ECO's, so its bench runs are those above
 step compact-tree make compact-tree-equal
 for level in search_partition boomslang; do
-    step "lock-${level}_compact" signoff run "signoff/${level}_compact.toml" --only lock --out "build/ci/signoff-${level}_compact"
+    step "design-${level}_compact" signoff run "signoff/${level}_compact.toml" --only lock,design \
+        --out "build/ci/signoff-${level}_compact"
 done
 
 step flow-partition make place-partition-ci
