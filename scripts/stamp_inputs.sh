@@ -8,7 +8,9 @@ shift
 mkdir -p "$(dirname "$stamp")"
 
 # Hash every input and the settings that make passes in
-fresh="$stamp.fresh"
+# Each call writes a file of its own, since parallel makes stamp the same
+# shared inputs, such as the platform copy, at once.
+fresh="$stamp.fresh.$$"
 {
     printf 'settings %s\n' "${STAMP_SETTINGS:-}"
     sha256sum "$@"
