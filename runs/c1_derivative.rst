@@ -15,9 +15,11 @@ The goals pass::
     die_area_um2  8297.3 (at most 8300)      power_mw  31.773 (at most 32.4)
     die_area_um2  78752 (at most 79500)      power_mw  258.74 (at most 265.5)
 
-Every own check of the derivative passed (``make compact-checks``, 15 of 15)
-once its pin tables stood in ``doc/``; the first pass failed only on those
-missing tables.
+In the first pass of ``make compact-checks`` only ``figures`` failed, on the
+derivative's pin tables, which were not yet in ``doc/``; the grade's drop-in
+comparison also ran among them by mistake, and passed on the grade. With the
+tables in ``doc/`` and the comparison kept to the grade, ``figures`` passed,
+and all 15 own checks of the derivative passed in F7.
 
 Judged before routing
 ---------------------

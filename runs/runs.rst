@@ -461,6 +461,17 @@ timing at that stage unless the row says sign-off. Area is the die.
      - 3,259 tracks over reserve, none over capacity
      - 0
      - 371.1 x 212.2 um
+   * - F7
+     - all seven
+     - 736a978
+     - ``make signoff`` from a fresh clone (seven PASS, recorded, 56 own
+       checks pass)
+     - +88.9; +52.0 (grade); +101.7 (derivative)
+     - 0
+     - +5.5; +12.0 (grade); +8.5 (derivative)
+     - 
+     - 0
+     - 408.8 x 212.2 um; 371.1 x 212.2 um (derivative)
 
 Records
 -------
@@ -497,3 +508,4 @@ Records
 * P10, T10, E3, G3: release 1.4 in the working tree
 * F6, R5, H5: release 1.4 from a fresh clone
 * C1: the area-reduced derivative, and the released builds unchanged
+* F7, R6, H6: release 1.5 from a fresh clone
