@@ -56,3 +56,36 @@ CI was run with ``.ci/run`` under an empty HOME in a fresh clone of commit
 1,770 s of steps in 1,773 s wall time. An earlier CI at 3fac119 failed two
 steps, since a run of the lock check alone judges nothing where the lock is
 not at hand; those steps now run the lock with the design check.
+
+``make release`` (R6) ran the release runs of all seven configurations side
+by side in the same clone, with 3 jobs a run. It was started once the seven
+sign-off runs of F7 had ended, while F7's own checks were still running,
+took 5,434 s and ended with exit 0::
+
+    SIGNOFF PASS search_partition: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS boomslang: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS boomslang_overrun: 30 passed; not applicable: lock, antenna, rebuilt, faults
+    SIGNOFF PASS search_partition_1250mhz: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS boomslang_1250mhz: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS search_partition_compact: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS boomslang_compact: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    release: both bases, the ECO, and both levels of the grade and of the derivative released
+
+Every figure of the seven release reports equals that of F7.
+
+``make handoff handoff-check`` (H6) built and checked the views of all three
+builds in 497 s, in the same clone once F7 had ended and beside R6's runs: 72
+files each with a manifest under ``build/handoff/``,
+``build/handoff_1250mhz/`` and ``build/handoff_compact/``. Each level's
+netlist, DEF and parasitics came through the matching with its sign-off run
+(14 files listed for each partition, 18 for each top), the flat reports
+through their records, and ``handoff-bad-copy`` failed as it must in all
+three::
+
+    handoff-bad-copy: the copy fails as it must: handoff: FAIL  build/handoff_work/bad_copy/run/layout/final.v differs from build/boomslang_overrun/final.v in statement 9629: ...
+    handoff-bad-copy: the changed record fails as it must: handoff: FAIL  build/signoff/search_partition/parasitics/SS.spef differs from the partition-spef-ss that build/handoff_work/bad_copy read ...
+
+Against the working tree's hand-offs of the three builds, the manifests
+differ only in files that carry a date
+or a run time: the GDS headers, the SPEF ``*DATE`` lines, the flat drop
+report's session time and the flat timing record's hashes of those SPEF.

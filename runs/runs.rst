@@ -472,6 +472,16 @@ timing at that stage unless the row says sign-off. Area is the die.
      - 
      - 0
      - 408.8 x 212.2 um; 371.1 x 212.2 um (derivative)
+   * - R6
+     - all seven
+     - 736a978
+     - release runs (seven PASS, released)
+     - +88.9; +52.0 (grade); +101.7 (derivative)
+     - 0
+     - +5.5; +12.0 (grade); +8.5 (derivative)
+     - 
+     - 0
+     - 408.8 x 212.2 um; 371.1 x 212.2 um (derivative)
 
 Records
 -------
