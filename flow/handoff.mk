@@ -22,8 +22,8 @@ HANDOFF_TYPICAL_CELL_LIBS := $(call cell_libs,LVT,TT) $(call cell_libs,SLVT,TT)
 HANDOFF_TOP_SS_LIBS := $(TOP_CELL_LIBS) $(HANDOFF_PARTITION)/search_partition_ss.lib
 HANDOFF_TOP_FF_LIBS := $(HANDOFF_FAST_CELL_LIBS) $(HANDOFF_PARTITION)/search_partition_ff.lib
 HANDOFF_TOP_TT_LIBS := $(HANDOFF_TYPICAL_CELL_LIBS) $(HANDOFF_PARTITION)/search_partition_tt.lib
-HANDOFF_TOP_ENV = LEVEL=boomslang VIEW_DIR=$(HANDOFF_WORK)/boomslang VIEW_INPUT=$(HANDOFF_TOP_LAYOUT)/final.odb \
-	SDC_FILE=$(TOP_FUNC_SDC)
+HANDOFF_DATABASE := $(HANDOFF_WORK)/boomslang/final.odb
+HANDOFF_TOP_ENV = LEVEL=boomslang VIEW_DIR=$(HANDOFF_WORK)/boomslang VIEW_INPUT=$(HANDOFF_DATABASE) SDC_FILE=$(TOP_FUNC_SDC)
 
 # Files of each level, listed with their hashes as the source step found them
 # The netlist, DEF and parasitics are the run's copies that
@@ -43,7 +43,7 @@ HANDOFF_TOP_JUDGED := $(HANDOFF_TOP_LAYOUT)/boomslang.gds $(TOP_VIEWS_DIR)/searc
 # $(1): sign-off run, $(2): level folder, $(3): list to write, $(4): files that the run judged
 handoff_sources = scripts/handoff_files.py sources $(1) $(2) $(3) $(4) $(foreach report,$(HANDOFF_REPORTS),--report $(report))
 
-.PHONY: handoff handoff-sources handoff-partition handoff-top handoff-timing handoff-power handoff-flat \
+.PHONY: handoff handoff-sources handoff-parasitics handoff-partition handoff-top handoff-timing handoff-power handoff-flat \
 	handoff-manifest handoff-bad-copy handoff-check signoff layout-levels own-checks release
 
 # Hand off only what the sign-off runs judged
@@ -53,14 +53,35 @@ handoff_sources = scripts/handoff_files.py sources $(1) $(2) $(3) $(4) $(foreach
 handoff-sources:
 	@echo "handoff: checking the sources against $(PARTITION_RUN) and $(TOP_RUN)"
 	rm -rf $(HANDOFF) $(HANDOFF_WORK)
+	scripts/handoff_files.py verdicts --run $(PARTITION_RUN) --run $(TOP_RUN)
 	mkdir -p $(HANDOFF_PARTITION) $(HANDOFF_TOP) $(HANDOFF_WORK)/boomslang $(HANDOFF_LISTS)
 	$(call handoff_sources,$(PARTITION_RUN),$(PARTITION),$(HANDOFF_PARTITION_FILES),$(HANDOFF_PARTITION_JUDGED))
 	$(call handoff_sources,$(TOP_RUN),$(HANDOFF_TOP_LAYOUT),$(HANDOFF_TOP_FILES),$(HANDOFF_TOP_JUDGED))
 
+# Extract each level's listed DEF again and hold every listed SPEF to it
+# The router's extraction differs from the sign-off run's in its net count and
+# name map, so the open extractor runs this step, with the platform's rules
+# and via resistances as the sign-off run takes them.
+# $(1): level, $(2): the level's list, $(3): LEF of the blocks within it
+EXTRACT := openroad -no_splash -exit -threads 1
+
+define handoff_extract
+	mkdir -p $(HANDOFF_WORK)/$(1)
+	layout=$$(scripts/handoff_files.py path $(2) def) && \
+		EXTRACT_DEF=$$layout EXTRACT_SPEF=$(HANDOFF_WORK)/$(1)/extracted.spef EXTRACT_LEFS="$(3)" \
+		$(EXTRACT) -log $(HANDOFF_WORK)/$(1)/extract.log scripts/handoff_extract.tcl > /dev/null
+	scripts/handoff_files.py parasitics $(2) $(HANDOFF_WORK)/$(1)/extracted.spef spef-ss spef-ff spef-tt
+endef
+
+handoff-parasitics: handoff-sources
+	@echo "handoff: extracting both levels' DEF again"
+	$(call handoff_extract,search_partition,$(HANDOFF_PARTITION_FILES),)
+	$(call handoff_extract,boomslang,$(HANDOFF_TOP_FILES),$$(scripts/handoff_files.py path $(HANDOFF_TOP_FILES) search_partition.lef))
+
 # Copy the partition's views as the top was built and signed off with them
 # The netlist and the parasitics are the sign-off run's own, from one
 # extraction that serves every corner.
-handoff-partition: handoff-sources
+handoff-partition: handoff-parasitics
 	@echo "handoff: search_partition"
 	scripts/handoff_files.py copy $(HANDOFF_PARTITION_FILES) search_partition.gds=$(HANDOFF_PARTITION)/ \
 		$(notdir $(PARTITION_FUNC_SDC))=$(HANDOFF_PARTITION)/search_partition_func.sdc \
@@ -69,13 +90,23 @@ handoff-partition: handoff-sources
 	scripts/handoff_files.py copy $(HANDOFF_TOP_FILES) \
 		$(foreach view,search_partition.lef search_partition_ss.lib search_partition_ff.lib search_partition_tt.lib,$(view)=$(HANDOFF_PARTITION)/)
 
+# Write a layout database's own DEF and netlist, and stop unless they hold
+# the statements of the top's listed files
+# $(1): database, $(2): stem of the written files
+handoff_database = LEVEL=boomslang DATABASE=$(1) DATABASE_DEF=$(2).def DATABASE_NETLIST=$(2).v \
+	$(call layout,scripts/handoff_database.tcl,$(2).log) > /dev/null && \
+	scripts/handoff_files.py database $(HANDOFF_TOP_FILES) $(1) $(2).def $(2).v
+
 # Copy the top's files, then write its abstract and a timing model for each
-# corner from the copied parasitics, one corner a session
+# corner from the copied parasitics, one corner a session, from a copy of the
+# layout database that holds the listed DEF and netlist
 handoff-top: handoff-partition
 	@echo "handoff: boomslang"
 	scripts/handoff_files.py copy $(HANDOFF_TOP_FILES) boomslang.gds=$(HANDOFF_TOP)/ \
 		$(notdir $(TOP_FUNC_SDC))=$(HANDOFF_TOP)/boomslang_func.sdc $(notdir $(TOP_SHIFT_SDC))=$(HANDOFF_TOP)/boomslang_shift.sdc \
 		netlist=$(HANDOFF_TOP)/boomslang.v $(foreach corner,ss ff tt,spef-$(corner)=$(HANDOFF_TOP)/boomslang_$(corner).spef)
+	cp $(HANDOFF_TOP_LAYOUT)/final.odb $(HANDOFF_DATABASE)
+	$(call handoff_database,$(HANDOFF_DATABASE),$(HANDOFF_WORK)/boomslang/database)
 	$(HANDOFF_TOP_ENV) VIEW_CORNER=ss VIEW_LIBS="$(HANDOFF_TOP_SS_LIBS)" VIEW_SPEF=$(HANDOFF_TOP)/boomslang_ss.spef \
 		VIEW_LEF=$(HANDOFF_WORK)/boomslang/boomslang.lef $(call layout,flow/views.tcl,$(HANDOFF_WORK)/boomslang/ss.log)
 	$(HANDOFF_TOP_ENV) VIEW_CORNER=ff VIEW_LIBS="$(HANDOFF_TOP_FF_LIBS)" VIEW_SPEF=$(HANDOFF_TOP)/boomslang_ff.spef \
@@ -132,6 +163,12 @@ HANDOFF_FLAT_IR_DIR = $(if $(GRADE),$(FLAT_IR_DIR),$(OVERRUN_FLAT_IR_DIR))
 HANDOFF_FLAT_TIMING := $(if $(GRADE),GRADE=$(GRADE) flat-timing,overrun-flat-timing)
 HANDOFF_FLAT_IR := $(if $(GRADE),GRADE=$(GRADE) flat-ir,overrun-flat-ir)
 
+# A miss of a flat check stands in the pending list under its target's name,
+# with the build's suffix
+FLAT_TIMING_KEY := $(if $(GRADE),flat-timing$(GRADE),overrun-flat-timing)
+FLAT_IR_KEY := $(if $(GRADE),flat-ir$(GRADE),overrun-flat-ir)
+FLAT_SUMMARIES := summary.txt func_ss.summary func_ff.summary shift_ss.summary shift_ff.summary
+
 handoff-flat: handoff-sources
 	@echo "handoff: flat timing from $(FLAT_REPORTS)"
 	scripts/handoff_files.py recorded $(FLAT_REPORTS)/inputs.sha256 --remedy "make $(HANDOFF_FLAT_TIMING)" \
@@ -139,6 +176,7 @@ handoff-flat: handoff-sources
 			--signed top-$(kind) $(HANDOFF_TOP_FILES) $(kind)) \
 		--signed sdc-func $(HANDOFF_TOP_FILES) $(notdir $(TOP_FUNC_SDC)) \
 		--signed sdc-shift $(HANDOFF_TOP_FILES) $(notdir $(TOP_SHIFT_SDC))
+	scripts/handoff_files.py verdicts $(foreach summary,$(FLAT_SUMMARIES),--timing $(FLAT_TIMING_KEY) $(FLAT_REPORTS)/$(summary))
 	mkdir -p $(HANDOFF)/flat_timing
 	cp $(FLAT_REPORTS)/*.rpt $(FLAT_REPORTS)/*.summary $(FLAT_REPORTS)/summary.txt $(FLAT_REPORTS)/inputs.sha256 \
 		$(HANDOFF)/flat_timing/
@@ -149,6 +187,7 @@ handoff-flat: handoff-sources
 		--signed partition-power $(HANDOFF_PARTITION_FILES) power/instances.tsv \
 		--signed top-power $(HANDOFF_TOP_FILES) power/instances.tsv \
 		--signed partition-lef $(HANDOFF_TOP_FILES) search_partition.lef
+	scripts/handoff_files.py verdicts --drop $(FLAT_IR_KEY) $(HANDOFF_FLAT_IR_DIR)/flat_ir.rpt
 	mkdir -p $(HANDOFF)/flat_ir
 	cp $(HANDOFF_FLAT_IR_DIR)/flat_ir.rpt $(HANDOFF_FLAT_IR_DIR)/inputs.sha256 $(HANDOFF)/flat_ir/
 	grep '^flat IR drop: ' $(HANDOFF)/flat_ir/flat_ir.rpt
@@ -165,7 +204,10 @@ handoff: handoff-manifest
 
 # Run the source step on a copy of the top's run with one gate resized in its
 # netlist, which must fail on that file, and compare a copy of the flat
-# timing's record with one hash changed, which must fail on that file
+# timing's record with one hash changed, which must fail on that file. Then
+# the partition's list must fail with another build's parasitics, the top's
+# database with one flop moved, and the flat timing with a hold miss that the
+# pending list lacks.
 HANDOFF_BAD_DIR := $(HANDOFF_WORK)/bad_copy
 HANDOFF_BAD_RUN := $(HANDOFF_BAD_DIR)/run
 HANDOFF_BAD_FILE := layout/final.v
@@ -173,6 +215,12 @@ HANDOFF_RUN_FILES := report.json layout/final.v layout/final.def parasitics/SS.s
 	$(HANDOFF_REPORTS)
 RESIZE_GATE := !done && sub(/^ *INVx2_ASAP7_75t_SL /, " INVx3_ASAP7_75t_SL ") { done = 1 } { print }
 CHANGE_HASH := !done && $$1 == "partition-spef-ss" { $$2 = substr($$2, 2) substr($$2, 1, 1); done = 1 } { print }
+OTHER_PARTITION_RUN := build/signoff/search_partition$(if $(GRADE),,$(GRADE_SUFFIX))
+OTHER_SPEF := $(OTHER_PARTITION_RUN)/parasitics/SS.spef
+LIST_OTHER_SPEF := $$1 == "spef-ss" { $$2 = digest; $$3 = path } { print }
+HOLD_MISS := -2.5
+MAKE_HOLD_MISS := !done && /^flat: pass  .* hold worst / { sub(/^flat: pass/, "flat: FAIL"); \
+	sub(/worst [0-9.]+ ps/, "worst $(HOLD_MISS) ps"); done = 1 } { print }
 
 handoff-bad-copy:
 	@echo "handoff-bad-copy: resizing a gate of $(HANDOFF_BAD_FILE) in a copy of $(TOP_RUN)"
@@ -202,6 +250,39 @@ handoff-bad-copy:
 		$(HANDOFF_BAD_DIR)/recorded.log || \
 		{ echo "handoff-bad-copy: FAIL  the changed record did not fail on the partition's SS parasitics, see $(HANDOFF_BAD_DIR)/recorded.log"; exit 1; }
 	@echo "handoff-bad-copy: the changed record fails as it must: $$(grep -m 1 '^handoff: FAIL' $(HANDOFF_BAD_DIR)/recorded.log | cut -c1-200)"
+	@echo "handoff-bad-copy: listing $(OTHER_SPEF) as the partition's SS parasitics in a copy of its list"
+	awk -v path=$(OTHER_SPEF) -v digest=$$(sha256sum $(OTHER_SPEF) | cut -d ' ' -f 1) '$(LIST_OTHER_SPEF)' \
+		$(HANDOFF_PARTITION_FILES) > $(HANDOFF_BAD_DIR)/other_spef.files
+	test "$$(diff $(HANDOFF_PARTITION_FILES) $(HANDOFF_BAD_DIR)/other_spef.files | grep -c '^[<>]')" -eq 2
+	if scripts/handoff_files.py parasitics $(HANDOFF_BAD_DIR)/other_spef.files $(HANDOFF_WORK)/search_partition/extracted.spef \
+		spef-ss > $(HANDOFF_BAD_DIR)/parasitics.log 2>&1; then \
+		echo "handoff-bad-copy: FAIL  the other build's parasitics passed, see $(HANDOFF_BAD_DIR)/parasitics.log"; exit 1; fi
+	grep -qF "handoff: FAIL  $(OTHER_SPEF), the spef-ss of $(HANDOFF_BAD_DIR)/other_spef.files, differs from" \
+		$(HANDOFF_BAD_DIR)/parasitics.log || \
+		{ echo "handoff-bad-copy: FAIL  the other build's parasitics did not fail on their lines, see $(HANDOFF_BAD_DIR)/parasitics.log"; exit 1; }
+	@echo "handoff-bad-copy: the other build's parasitics fail as they must: $$(cut -c1-240 $(HANDOFF_BAD_DIR)/parasitics.log)"
+	@echo "handoff-bad-copy: moving one flop in a copy of $(HANDOFF_TOP_LAYOUT)/final.odb"
+	DATABASE=$(HANDOFF_TOP_LAYOUT)/final.odb MOVED_DATABASE=$(HANDOFF_BAD_DIR)/moved.odb \
+		$(call layout,scripts/move_instance.tcl,$(HANDOFF_BAD_DIR)/move.log) > /dev/null
+	if $(call handoff_database,$(HANDOFF_BAD_DIR)/moved.odb,$(HANDOFF_BAD_DIR)/moved) > $(HANDOFF_BAD_DIR)/database.log 2>&1; then \
+		echo "handoff-bad-copy: FAIL  the moved database passed, see $(HANDOFF_BAD_DIR)/database.log"; exit 1; fi
+	grep -qF "handoff: FAIL  $(HANDOFF_BAD_DIR)/moved.odb differs from" $(HANDOFF_BAD_DIR)/database.log || \
+		{ echo "handoff-bad-copy: FAIL  the moved database did not fail on its DEF, see $(HANDOFF_BAD_DIR)/database.log"; exit 1; }
+	@echo "handoff-bad-copy: the moved database fails as it must: $$(grep -m 1 '^handoff: FAIL' $(HANDOFF_BAD_DIR)/database.log | cut -c1-240)"
+	@echo "handoff-bad-copy: turning a hold line of $(FLAT_REPORTS)/summary.txt into a miss of $(HOLD_MISS) ps"
+	awk '$(MAKE_HOLD_MISS)' $(FLAT_REPORTS)/summary.txt > $(HANDOFF_BAD_DIR)/summary.txt
+	test "$$(diff $(FLAT_REPORTS)/summary.txt $(HANDOFF_BAD_DIR)/summary.txt | grep -c '^[<>]')" -eq 2
+	if scripts/handoff_files.py verdicts --timing $(FLAT_TIMING_KEY) $(HANDOFF_BAD_DIR)/summary.txt \
+		> $(HANDOFF_BAD_DIR)/verdicts.log 2>&1; then \
+		echo "handoff-bad-copy: FAIL  the hold miss passed, see $(HANDOFF_BAD_DIR)/verdicts.log"; exit 1; fi
+	grep -qF "handoff: FAIL  $(HANDOFF_BAD_DIR)/summary.txt line" $(HANDOFF_BAD_DIR)/verdicts.log || \
+		{ echo "handoff-bad-copy: FAIL  the hold miss did not fail on its line, see $(HANDOFF_BAD_DIR)/verdicts.log"; exit 1; }
+	@echo "handoff-bad-copy: the hold miss fails as it must: $$(grep -m 1 '^handoff: FAIL' $(HANDOFF_BAD_DIR)/verdicts.log | cut -c1-240)"
+	{ cat signoff/pending; echo "$(FLAT_TIMING_KEY)  hold worst $(HOLD_MISS) ps in a copy made to miss"; } > $(HANDOFF_BAD_DIR)/pending
+	scripts/handoff_files.py verdicts --pending $(HANDOFF_BAD_DIR)/pending --timing $(FLAT_TIMING_KEY) $(HANDOFF_BAD_DIR)/summary.txt \
+		> $(HANDOFF_BAD_DIR)/verdicts_pending.log 2>&1 || \
+		{ echo "handoff-bad-copy: FAIL  the hold miss failed with its pending row, see $(HANDOFF_BAD_DIR)/verdicts_pending.log"; exit 1; }
+	@echo "handoff-bad-copy: with a pending row of its figure the miss stands: $$(grep -m 1 'stands in the pending list' $(HANDOFF_BAD_DIR)/verdicts_pending.log | cut -c1-200)"
 
 # Load the views as the integration will, and compare the manifest
 # Asked together with handoff, the check waits for it; alone it checks what stands.

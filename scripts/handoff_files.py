@@ -1,13 +1,16 @@
 #!/usr/bin/env python3
-"""Hand-off sources, copies, flat run records, power summary and manifest"""
+"""Hand-off sources, copies, bindings, verdicts, power summary and manifest"""
 
 import argparse
 import hashlib
+import itertools
 import json
 import os
 import re
 import subprocess
 import sys
+
+import signed_files
 
 SIGNED_KINDS = ("netlist", "def", "spef-ss", "spef-ff", "spef-tt")
 DIGESTS = {}
@@ -173,6 +176,134 @@ def recorded(arguments):
     print(f"handoff: {where} read all {len(arguments.signed)} files of the hand-off that it takes")
 
 
+def parasitics(arguments):
+    """Fail unless each listed SPEF equals a new extraction of the listed DEF apart from its date"""
+    entries = read_list(arguments.list)
+    layout = listed(entries, arguments.list, "def")
+    extracted = arguments.extracted
+    if not os.path.isfile(extracted) or os.path.getsize(extracted) == 0:
+        fail(f"missing or empty extraction {extracted} of {layout}")
+    with open(extracted) as source:
+        fresh = source.read().splitlines()
+    for kind in arguments.kinds:
+        path = listed(entries, arguments.list, kind)
+        with open(path) as source:
+            theirs = source.read().splitlines()
+        for number in range(max(len(fresh), len(theirs))):
+            ours = fresh[number] if number < len(fresh) else "nothing"
+            line = theirs[number] if number < len(theirs) else "nothing"
+            # The writer puts the time of writing on the date line alone.
+            if ours.startswith("*DATE ") and line.startswith("*DATE "):
+                continue
+            if ours != line:
+                fail(f"{path}, the {kind} of {arguments.list}, differs from {extracted}, the extraction of {layout}, "
+                     f"at line {number + 1}: '{line[:120]}' against '{ours[:120]}'")
+        print(f"handoff: {path} is the extraction of {layout}, {len(theirs)} lines equal apart from the date")
+
+
+def database(arguments):
+    """Fail unless a database's own DEF and netlist hold the listed files' statements"""
+    entries = read_list(arguments.list)
+    for kind, written, statements in (("def", arguments.layout, signed_files.def_statements),
+                                      ("netlist", arguments.netlist, signed_files.netlist_statements)):
+        path = listed(entries, arguments.list, kind)
+        if not os.path.isfile(written) or os.path.getsize(written) == 0:
+            fail(f"missing or empty {written}, the {kind} of {arguments.database}")
+        count = 0
+        for count, (theirs, ours) in enumerate(itertools.zip_longest(statements(path), statements(written)), 1):
+            if theirs != ours:
+                fail(f"{arguments.database} differs from {path}, the {kind} of {arguments.list}, in statement {count}: "
+                     f"'{(ours or 'nothing')[:120]}' against '{(theirs or 'nothing')[:120]}'")
+        print(f"handoff: {arguments.database} holds {path}, {count} statements")
+
+
+def read_pending(pending):
+    """Rows of the pending list, each as its key and its whole text"""
+    if not os.path.isfile(pending):
+        fail(f"no pending list {pending}")
+    rows = []
+    with open(pending) as text:
+        for line in text:
+            words = line.split(None, 1)
+            if words and not words[0].startswith("#"):
+                rows.append((words[0], line.strip()))
+    return rows
+
+
+def open_miss(rows, key, figure, what, unit=""):
+    """Fail unless a pending row of the key holds the figure of a miss"""
+    pattern = rf"(?<![0-9.]){re.escape(figure)} ?{re.escape(unit)}" if figure else None
+    for row_key, text in rows:
+        if row_key == key and (pattern is None or re.search(pattern, text)):
+            print(f"handoff: {what} stands in the pending list: {text[:160]}")
+            return
+    fail(f"{what} fails, and the pending list has no row {key}" + (f" with {figure} {unit}" if figure else ""))
+
+
+def verdicts(arguments):
+    """Fail on a carried report's failing verdict unless the miss stands in the pending list"""
+    rows = read_pending(arguments.pending)
+    judged = 0
+
+    # Sign-off runs: an open check must stand under the run's name
+    for run_folder in arguments.runs:
+        run = read_run(run_folder)
+        name, verdict = run.get("name"), run.get("verdict")
+        if verdict not in ("PASS", "OPEN"):
+            fail(f"{run_folder} of {name} has the verdict {verdict}")
+        for check, result in run.get("checks", {}).items():
+            if result.get("status") not in ("pass", "n/a"):
+                # A row may name the check or one of its items.
+                checks = [(":".join(key.split(":")[:2]), text) for key, text in rows]
+                open_miss(checks, f"{name}:{check}", None, f"check {check} of {run_folder} ({result.get('status')})")
+        print(f"handoff: {run_folder} of {name}: SIGNOFF {verdict}")
+        judged += 1
+
+    # Own timing summaries: every line is one check with its verdict and worst slack
+    for key, path in arguments.timing:
+        if not os.path.isfile(path) or os.path.getsize(path) == 0:
+            fail(f"missing or empty {path}")
+        with open(path) as text:
+            for number, line in enumerate(text, 1):
+                line = line.strip()
+                if not line:
+                    continue
+                found = re.fullmatch(r"[a-z-]+: (pass|FAIL)\s+(.+) worst (-?[0-9]+\.[0-9]) ps, "
+                                     r"total negative (-?[0-9]+\.[0-9]) ps", line)
+                if not found:
+                    fail(f"{path} line {number} is not understood: {line}")
+                if found.group(1) == "FAIL":
+                    open_miss(rows, key, found.group(3), f"{path} line {number} ({found.group(2)})", "ps")
+        print(f"handoff: {path} read")
+        judged += 1
+
+    # Flat drop: each rail's worst lines, then the report's verdict
+    for key, path in arguments.drop:
+        if not os.path.isfile(path) or os.path.getsize(path) == 0:
+            fail(f"missing or empty {path}")
+        with open(path) as text:
+            lines = [line.strip() for line in text]
+        final = [line for line in lines if line.startswith("flat IR drop: ")]
+        if len(final) != 1 or final[0] not in ("flat IR drop: pass", "flat IR drop: FAIL"):
+            fail(f"{path} has no single verdict line 'flat IR drop: pass' or 'flat IR drop: FAIL'")
+        worst = [line for line in lines if re.match(r"V(DD|SS) worst ", line)]
+        if len(worst) != 4:
+            fail(f"{path} has {len(worst)} worst lines where each rail has a cell and an M6 pin line")
+        for line in worst:
+            found = re.fullmatch(r"(V(?:DD|SS) worst .+?) [0-9.]+ mV \(([0-9]+\.[0-9]+) %, limit .+: (pass|FAIL)", line)
+            if not found:
+                fail(f"{path}: '{line}' is not understood")
+            if found.group(3) == "FAIL":
+                open_miss(rows, key, found.group(2), f"{path}: {found.group(1)}", "%")
+        if final[0].endswith("FAIL") and not any(line.endswith(": FAIL") for line in worst):
+            fail(f"{path} fails with no failing worst line")
+        print(f"handoff: {path} read")
+        judged += 1
+    if judged == 0:
+        fail("no report was given to judge")
+    print(f"handoff: {judged} report{'' if judged == 1 else 's'} judged against {len(rows)} pending row{'' if len(rows) == 1 else 's'}")
+
+
 def power(arguments):
     """Write the workload's power figures of the run's power check"""
     run = read_run(arguments.run)
@@ -245,6 +376,25 @@ def main():
                          metavar=("ROLE", "LIST", "KIND"), help="role in the record, and the listed file it must be")
     command.add_argument("--remedy", default="the flat run again", help="command that writes a fresh record")
     command.set_defaults(action=recorded)
+    command = commands.add_parser("parasitics")
+    command.add_argument("list")
+    command.add_argument("extracted", help="a new extraction of the listed DEF")
+    command.add_argument("kinds", nargs="+", choices=[kind for kind in SIGNED_KINDS if kind.startswith("spef")])
+    command.set_defaults(action=parasitics)
+    command = commands.add_parser("database")
+    command.add_argument("list")
+    command.add_argument("database", help="the database that the views are written from")
+    command.add_argument("layout", help="DEF written from that database")
+    command.add_argument("netlist", help="netlist written from that database")
+    command.set_defaults(action=database)
+    command = commands.add_parser("verdicts")
+    command.add_argument("--pending", default="signoff/pending")
+    command.add_argument("--run", dest="runs", action="append", default=[], help="folder of a whole sign-off run")
+    command.add_argument("--timing", nargs=2, action="append", default=[], metavar=("KEY", "SUMMARY"),
+                         help="an own timing summary, and the key of its misses in the pending list")
+    command.add_argument("--drop", nargs=2, action="append", default=[], metavar=("KEY", "REPORT"),
+                         help="a flat drop report, and the key of its misses in the pending list")
+    command.set_defaults(action=verdicts)
     command = commands.add_parser("power")
     command.add_argument("run")
     command.add_argument("output")
