@@ -482,6 +482,27 @@ timing at that stage unless the row says sign-off. Area is the die.
      - 
      - 0
      - 408.8 x 212.2 um; 371.1 x 212.2 um (derivative)
+   * - F8
+     - all seven
+     - 21f2a9d
+     - ``make signoff`` from a fresh clone (seven PASS, record checks
+       compared, 56 own checks pass)
+     - +88.9; +52.0 (grade); +101.7 (derivative)
+     - 0
+     - +5.5; +12.0 (grade); +8.5 (derivative)
+     - 
+     - 0
+     - 408.8 x 212.2 um; 371.1 x 212.2 um (derivative)
+   * - R7
+     - all seven
+     - c662e68
+     - release runs (seven PASS, released)
+     - +88.9; +52.0 (grade); +101.7 (derivative)
+     - 0
+     - +5.5; +12.0 (grade); +8.5 (derivative)
+     - 
+     - 0
+     - 408.8 x 212.2 um; 371.1 x 212.2 um (derivative)
 
 Records
 -------
@@ -519,3 +540,5 @@ Records
 * F6, R5, H5: release 1.4 from a fresh clone
 * C1: the area-reduced derivative, and the released builds unchanged
 * F7, R6, H6: release 1.5 from a fresh clone
+* I1, I2: CI side by side within 20 minutes
+* F8, R7, H7: release 1.6 from a fresh clone
