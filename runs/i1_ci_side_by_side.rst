@@ -79,7 +79,9 @@ of commit c662e68 with an empty HOME and an empty build folder:
 * I2: 24 of 24 steps passed, 583 s.
 
 The machine's memory in use peaked at 12.0 GB during I2 (1.2 GB before it),
-and the one-minute load at 10.8.
+and the one-minute load at 10.8. A third run at commit 4a8d71c, which
+changes only documents and run records after c662e68, passed 24 of 24 steps
+in 661 s.
 
 .. list-table:: Step times in s: release 1.5 serially, beside F7; I1 and I2 side by side, idle
    :header-rows: 1
