@@ -11,7 +11,9 @@ set_clock_uncertainty -setup 27 [get_clocks ring_clk]
 set_clock_uncertainty -hold 8 [get_clocks ring_clk]
 
 # Scan shift is off in functional mode, so the scan multiplexers and the clock
-# gates' test enables are held at their functional value.
+# gates' test enables are held at their functional value. scan_en's own delays
+# below are timed in the layout, which frees it, and at sign-off in the shift
+# mode.
 set_case_analysis 0 [get_ports scan_en]
 
 # Drivers and loads

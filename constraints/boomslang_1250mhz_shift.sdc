@@ -10,9 +10,10 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 27 [get_clocks ring_clk]
 set_clock_uncertainty -hold 8 [get_clocks ring_clk]
 
-# The tester holds scan_en high for the whole shift, so every flop takes its scan
-# input and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its paths to every scan flop and every clock
+# gate's test enable are timed against its budget at the shift clock. The
+# functional inputs of the flops and gates are timed at that clock too, as the
+# capture cycle between shifts uses them.
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

@@ -6,7 +6,9 @@ set_clock_uncertainty -setup 27 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # Scan shift is off in functional mode, so the scan multiplexers and the clock
-# gates' test enables are held at their functional value.
+# gates' test enables are held at their functional value. scan_en's own delays
+# below are timed in the layout, which frees it, and at sign-off in the shift
+# mode.
 set_case_analysis 0 [get_ports scan_en]
 
 # Drivers and loads
@@ -19,9 +21,13 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# The SRAMs have a typical view only, so they carry twice the derate of the cells.
+# The SRAMs have a typical view only, so they carry twice the derate of the
+# cells, on their delays and on their setup and hold times alike: each check
+# of a macro pin asks 10% more than the view gives.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64}]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64}]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64}]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64}]
 
 # Port budgets against the mean register clock
 source /opt/signoff/sdc.tcl

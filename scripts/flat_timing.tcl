@@ -74,9 +74,13 @@ set clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
-# The SRAMs have a typical view only, so they carry twice the derate of the cells.
+# The SRAMs have a typical view only, so they carry twice the derate of the
+# cells, on their delays and on their setup and hold times alike: each check
+# of a macro pin asks 10% more than the view gives.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64}]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64}]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64}]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64}]
 
 # Report the worst paths and keep the worst slacks
 set failures 0
