@@ -216,7 +216,7 @@ Window updates
 A window update is every beat that one macroblock of one channel needs in one
 partition. Its beats are sent in any order, except that the first beat of a
 row-start update carries ``start`` and the last beat of every update carries
-``last``.
+``last``. Later beats of a row-start update may carry ``start`` as well.
 
 * The first macroblock of a row (column 0) has a row-start update: the three
   blocks that it reads, 93 beats. For half 0 these are blocks -2, -1 and 0,
@@ -316,15 +316,18 @@ A packet is a header beat (``cur_header`` = 1) followed by 16 row beats
      - 
      - must be 0
 
-The top accepts a header of channel *c* only when:
+The top takes a header of channel *c* from its two-entry input buffer only
+when:
 
 * in every partition, the channel's buffer that the packet will use is free,
   which means that the partition has finished the search of the channel's
   packet before the previous one; and
-* fewer than four macroblocks are waiting for their results.
+* fewer than four accepted macroblocks still wait for their motion words to
+  be queued.
 
-The 16 row beats after an accepted header are taken without condition;
-``cur_header`` is ignored on them. A beat with ``cur_header`` = 0 outside a
+The 16 row beats after it leave that buffer without condition; ``cur_header``
+is ignored on them. At the port, ``cur_ready`` can be 0 between a header and
+its rows. A beat with ``cur_header`` = 0 outside a
 packet is accepted, dropped, and sets ``STATUS.cur_dropped``. After a core
 reset the top therefore discards row beats until the next header.
 
@@ -476,8 +479,9 @@ current sum and ``R`` the reference sum of bank *f*, and
 
 The log2 weight denominator is 6. The sums of bank *f* are taken and cleared when the calculation starts. The
 top then queues four weight words, for references 0 to 3, directly after that
-macroblock's motion words, stores the values in the ``WEIGHT`` registers and
-sets the channel's bit in ``STATUS.weights_ready``.
+macroblock's motion words. Each ``WEIGHT`` register is written as its weight
+word is queued, and the channel's bit in ``STATUS.weights_ready`` is set after
+the fourth.
 
 Software reads a channel's ``WEIGHT`` registers and then clears its
 ``weights_ready`` bit. A field end that finds that bit still set overwrites the
@@ -542,8 +546,9 @@ Register ring
 The ring is a daisy chain of nodes on ``ring_clk``. Words travel in frames of
 exactly two words on consecutive cycles with valid set: a command word and a
 data word. A cycle with ``ring_in_valid`` = 0 ends any partial frame. A request
-for this node so cut off is dropped; a forwarded word has already left and is
-not recalled.
+for this node so cut off is dropped. A forwarded word that has already left is
+not recalled; one that still waits behind a response when its frame is cut off
+is dropped.
 
 .. list-table:: Command word
    :header-rows: 1
@@ -582,11 +587,16 @@ A forwarded word normally appears on ``ring_out`` one cycle after it was on
 which no forwarded frame is being sent, and at most 16 ring cycles after its
 command word arrived. A word that arrives while the response is being sent
 waits one cycle, and forwarded words keep that extra cycle of delay until the
-input has a cycle without a word. Frames are never split or mixed. The ring master keeps at most one request for this node
+input has a cycle without a word to forward (an idle cycle, or a word that this
+node takes). Frames are never split or mixed. The ring master keeps at most one request for this node
 outstanding. A request for this node that arrives while an access is still
 pending is forwarded at once as a response with ``error`` = 1, its data word
-unchanged, and nothing done. The 16-cycle bound holds when the master leaves at
-least one idle cycle between frames while a response is pending.
+unchanged, and nothing done. An access is pending until its response's command
+word has left: a request whose command word arrives while that word is on
+``ring_out`` is refused, and one that arrives with the response's data word is
+served. The 16-cycle bound holds when the master sends whole frames and leaves
+at least one idle cycle between frames while a response is pending; after a
+cut-off frame it needs two idle cycles.
 
 The access has ``error`` = 1 and no effect when the address is not in the
 map, when a write names a read-only register, or when the core domain is in
@@ -638,11 +648,15 @@ Where the two domains meet on one register:
 
 * ``STATUS``: when the core sets a bit in the same cycle as a ring write clears
   it, the bit stays set. This holds for ``weights_overrun`` too.
+  ``cur_dropped`` and ``recon_dropped`` are set at the edge at which the
+  dropped beat leaves its two-entry input buffer.
 * ``LAMBDA``\ *c*: the merge reads it when it starts a macroblock. A write
   takes effect for the macroblocks whose merge starts after it, and the four
   words of a macroblock always use one value.
-* ``FIELD_HEIGHT``: read for every row beat that is summed. Change it only
-  between fields.
+* ``FIELD_HEIGHT``: read for every row beat that is summed and when a field
+  end's calculation starts. Change it only while no channel has a field under
+  way: after the last weight word of each channel's field and before any row
+  beat of its next field.
 * ``WEIGHT``: a read returns the old or the new value of a field end that
   occurs at the same time, never a mix of the two bytes.
 
@@ -807,7 +821,12 @@ pipeline has released, so it never leaves reset before a partition does.
        ``core_rst_n`` falls until the top's logic leaves reset, which is at
        most 8 edges after ``core_rst_n`` rises; ``recon_ready`` and
        ``cur_ready`` are then 1 again unless the rules above hold a beat. The ring keeps running; a ring
-       access while the core domain is in reset ends with ``error`` = 1.
+       access while the core domain is in reset ends with ``error`` = 1. The
+       ring side sees the core in reset from at most 4 ``core_clk`` edges plus
+       3 ``ring_clk`` edges after ``core_rst_n`` falls until at most 8
+       ``core_clk`` edges plus 3 ``ring_clk`` edges after it rises. An access
+       that meets either change may end either way; the reset undoes the effect
+       of one served before it.
    * - ring alone
      - The ring node returns to idle and a frame in flight is lost; a write
        that had reached the core register file may or may not have taken
