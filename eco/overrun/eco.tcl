@@ -117,21 +117,37 @@ proc eco_net {name} {
 set status_clear_n [base_net _12368_ _21665_/Y]
 set address_2 [base_net _12150_ _21447_/Y]
 set request_write_n [pin_net {u_ring_node.request_write$_DFFE_PP_} QN]
-# The core reset reaches the status logic through a buffer that timing repair
-# added and named, which drives C1 of the status bit's gate. The patch takes
-# the reset ahead of that buffer, since the buffer's own net runs on M6 over
-# the patch's spares and the router would join the new branch up there.
-set reset_buffer "NULL"
-foreach iterm [[pin_net _21666_ C1] getITerms] {
-    if {[$iterm isOutputSignal]} {
-        set reset_buffer [$iterm getInst]
+# The core reset reaches C1 of the status bits' gates from synthesis's
+# inverter _17530_, through the buffers and inverters that timing repair adds
+# after it, whose nets can run on M5 and above over the patch's spares, where
+# the router would join a new branch. The patch takes the reset at the
+# inverter's own net, _08101_, after checking that C1 of the status gate
+# carries the same level.
+set core_reset_n [base_net _08101_ _17530_/Y]
+set reset_source [pin_net _17530_ A]
+set net [pin_net _21666_ C1]
+set inversions 0
+for {set steps 0} {$net ne $reset_source} {incr steps} {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
     }
+    set master [expr {$driver eq "NULL" ? "none" : [[$driver getMaster] getName]}]
+    if {$steps == 8 || ![string match {[BI][UN][FV]*} $master]} {
+        puts "eco: FAILED: C1 of _21666_ does not reach the input of _17530_ through buffers and inverters ([$net getName] from $master)"
+        exit 1
+    }
+    if {[string match INV* $master]} {
+        incr inversions
+    }
+    set net [[$driver findITerm A] getNet]
 }
-if {$reset_buffer eq "NULL" || ![string match BUF* [[$reset_buffer getMaster] getName]]} {
-    puts "eco: FAILED: C1 of _21666_ is not driven by a buffer"
+if {$inversions % 2 != 1} {
+    puts "eco: FAILED: C1 of _21666_ carries the input of _17530_, not the reset on _08101_"
     exit 1
 }
-set core_reset_n [[$reset_buffer findITerm A] getNet]
 
 # Buffer the write strobe of STATUS and the core reset for the patch
 set status_clear_n_patch [eco_net u_register_file.eco_status_clear_n]
