@@ -218,7 +218,7 @@ layout-partition: gds partition-views
 
 # Sign-off of the partition, whole or its timing alone between layouts
 signoff-partition: layout-partition
-	signoff run signoff/$(PARTITION_NAME).toml -D partition=$(PARTITION) -j $(SIGNOFF_JOBS) --out build/signoff/$(PARTITION_NAME)
+	signoff run signoff/$(PARTITION_NAME).toml -D partition=$(PARTITION) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/$(PARTITION_NAME)
 
 timing-partition: $(PARTITION)/final.odb
 	signoff run signoff/$(PARTITION_NAME).toml -D partition=$(PARTITION) --only slack,electrical,clocks \

@@ -50,12 +50,14 @@ set_output_delay {*}$ring_outside -min 0 $ring_outputs
 set_input_delay {*}$ring_outside -max 4000 -add_delay [get_ports scan_en]
 set_input_delay {*}$ring_outside -min 0 -add_delay [get_ports scan_en]
 
-# Each of scan_en's two delays times the registers of its own clock. Taken
-# into the other domain's registers, a delay would count as a crossing and
-# meet the crossings' bound of one core period below, which is meant for the
-# handshake's held words and not for a port with a budget against each clock.
-set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
-set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+# Each of scan_en's two delays is timed against its own clock at that clock's
+# registers. Into the other domain's registers, a delay counts as a crossing,
+# whose bound of one core period below is meant for the handshake's held
+# words, not for a port with a budget against each clock. Those paths keep a
+# bound of one shift period instead, which the delay against the register's
+# own clock tightens to its budget.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
 
 # Asynchronous resets
 # Both reset pins may change at any time and enter only their own domain's

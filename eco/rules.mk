@@ -93,7 +93,7 @@ layout-overrun: $(ECO)/boomslang.gds $(ECO)/synth.v $(ECO)/tree.done
 # Sign-off of the ECO; its levels check reads the partition's own whole run
 signoff-overrun: layout-overrun
 	signoff run signoff/boomslang_overrun.toml -D partition=$(PARTITION) -D top=$(TOP) -D eco=$(ECO) \
-		-j $(SIGNOFF_JOBS) --out build/signoff/boomslang_overrun
+		-j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/boomslang_overrun
 
 # Files of the ECO's sign-off run
 # The checks of the routed ECO take its netlist and DEF from its run, and the

@@ -304,6 +304,9 @@ handoff-check: $(filter handoff,$(MAKECMDGOALS))
 # three partitions, then the three tops and the ECO, then the own checks of
 # each build.
 SIGNOFF_JOBS ?= 4
+# --record, after a change that moves the runs' main figures, writes them to
+# runs/signoff.csv in place of comparing; CI never records
+SIGNOFF_RECORD ?=
 
 signoff: platform
 	$(MAKE) --no-print-directory -j3 layout-levels grade-layout-levels compact-layout-levels

@@ -130,7 +130,7 @@ check-feed-map:
 # Sign-off of the top, whole or its timing alone between layouts
 # The top's levels check reads the partition's own whole run.
 signoff-top: layout-top
-	signoff run signoff/$(TOP_NAME).toml -D partition=$(PARTITION) -D top=$(TOP) -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP_NAME)
+	signoff run signoff/$(TOP_NAME).toml -D partition=$(PARTITION) -D top=$(TOP) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/$(TOP_NAME)
 
 timing-top: $(TOP)/final.odb
 	signoff run signoff/$(TOP_NAME).toml -D partition=$(PARTITION) -D top=$(TOP) --only slack,electrical,clocks \
