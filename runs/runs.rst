@@ -503,6 +503,36 @@ timing at that stage unless the row says sign-off. Area is the die.
      - 
      - 0
      - 408.8 x 212.2 um; 371.1 x 212.2 um (derivative)
+   * - K1
+     - partitions: base, grade, derivative
+     - dfa3b68
+     - sign-off (three PASS, recorded); the layouts equal edc3291's
+     - +150.0; +36.4 (grade); +169.3 (derivative)
+     - 0
+     - +4.1; +3.7 (grade); +6.1 (derivative)
+     - 2 tracks; 4 (grade); 1 (derivative), none short
+     - 0
+     - 99.0 x 92.3 um; 89.9 x 92.3 um (derivative)
+   * - K1
+     - tops: base, ECO, derivative
+     - dfa3b68
+     - sign-off (three PASS, recorded); the layouts equal edc3291's
+     - +96.5; +96.5 (ECO); +106.1 (derivative)
+     - 0
+     - +6.2; +6.2 (ECO); +10.1 (derivative)
+     - 1,680 tracks; 3,530 (derivative), none short
+     - 0
+     - 408.8 x 212.2 um; 371.1 x 212.2 um (derivative)
+   * - K1
+     - top, grade
+     - edc3291
+     - sign-off (PASS, recorded)
+     - +59.5
+     - 0
+     - +12.6
+     - 3,106 tracks over reserve, none over capacity
+     - 0
+     - 408.8 x 212.2 um
 
 Records
 -------
@@ -542,3 +572,4 @@ Records
 * F7, R6, H6: release 1.5 from a fresh clone
 * I1, I2: CI side by side within 20 minutes
 * F8, R7, H7: release 1.6 from a fresh clone
+* K1: scan_en timed in the shift mode, and the SRAMs' checks derated
