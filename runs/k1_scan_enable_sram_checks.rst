@@ -79,7 +79,10 @@ of a buffer that repair had put on C1 of the status gate; on the new top
 repair drives that pin from an inverter whose net runs on M5, so the ECO
 script now takes the reset at synthesis's inverter ``_17530_`` itself
 (commit ea3e91e). On the earlier base that script gives the earlier ECO's
-DEF and netlist byte for byte.
+DEF and netlist byte for byte. Walking from a pin that no buffer or inverter
+drives, a copy of the script stops as it must::
+
+    eco: FAILED: C1 of _21666_ does not reach the input of _17530_ through buffers and inverters (_04339_ from SDFHx1_ASAP7_75t_L)
 
 The three partitions were signed off at commit dfa3b68, in whole runs with
 ``--record`` side by side at 4 jobs each::
@@ -223,6 +226,28 @@ worst cell), 0.70% and 1.18%, 0.66% and 1.07% for the grade, and 0.95% and
 The partitions' views, the pin tables in ``doc/`` and every own check's
 input came from these layouts. ``make compact-cost`` and ``make grade-cost``
 ran after the checks, and the README's tables take their figures.
+
+Hand-off
+--------
+
+``make handoff handoff-check`` (H8) then ran in the working tree at commit
+27408e7 and ended with exit 0 in 587 s. Each build got 72 files with a
+manifest, as in release 1.6. Every listed SPEF equals a new extraction of its
+listed DEF apart from the date line, and each top's views were written from a
+database copy that holds the listed DEF and netlist::
+
+    handoff: build/signoff/boomslang_overrun/parasitics/SS.spef is the extraction of build/signoff/boomslang_overrun/layout/final.def, 1501451 lines equal apart from the date
+    handoff: build/handoff_work/boomslang/final.odb holds build/signoff/boomslang_overrun/layout/final.def, 78955 statements
+
+Each written SDC of both modes, read back alone on its level's netlist, gives
+a clean check_setup with no unconstrained endpoint, so the hand-off check no
+longer lifts a case constant in the ``shift`` mode::
+
+    check-handoff: check_setup clean on boomslang_shift_written.sdc, no unconstrained endpoints
+    check-handoff: check_setup clean on search_partition_shift_written.sdc, no unconstrained endpoints
+
+All 15 bad copies of ``handoff-bad-copy`` (five per build) stopped as they
+must.
 
 What was not run
 ----------------
