@@ -231,7 +231,8 @@ Hand-off
 --------
 
 ``make handoff handoff-check`` (H8) then ran in the working tree at commit
-27408e7 and ended with exit 0 in 587 s. Each build got 72 files with a
+edc3291, with only run records and documents changed beside it, and ended
+with exit 0 in 587 s. Each build got 72 files with a
 manifest, as in release 1.6. Every listed SPEF equals a new extraction of its
 listed DEF apart from the date line, and each top's views were written from a
 database copy that holds the listed DEF and netlist::
@@ -249,10 +250,21 @@ longer lifts a case constant in the ``shift`` mode::
 All 15 bad copies of ``handoff-bad-copy`` (five per build) stopped as they
 must.
 
-What was not run
-----------------
+Release runs, and what was not run
+----------------------------------
 
-* ``make release`` was not run on these layouts.
+* ``make release`` (R8) ran at commit 27408e7 with ``SIGNOFF_JOBS=2`` and
+  ended with exit 0 in 6,962 s; each run's record check compared its figures
+  with K1's::
+
+      SIGNOFF PASS search_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+      SIGNOFF PASS boomslang: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+      SIGNOFF PASS boomslang_overrun: 31 passed; not applicable: antenna, rebuilt, faults
+      SIGNOFF PASS search_partition_1250mhz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+      SIGNOFF PASS boomslang_1250mhz: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+      SIGNOFF PASS search_partition_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+      SIGNOFF PASS boomslang_compact: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 * ``make signoff`` was not repeated from a fresh clone; the runs above are
   the working tree's, with ``--record``, and ``runs/signoff.csv`` holds their
   figures.

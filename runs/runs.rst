@@ -533,6 +533,16 @@ timing at that stage unless the row says sign-off. Area is the die.
      - 3,106 tracks over reserve, none over capacity
      - 0
      - 408.8 x 212.2 um
+   * - R8
+     - all seven
+     - 27408e7
+     - release runs (seven PASS, released, record checks compared)
+     - +96.5; +59.5 (grade); +106.1 (derivative)
+     - 0
+     - +6.2; +12.6 (grade); +10.1 (derivative)
+     - 
+     - 0
+     - 408.8 x 212.2 um; 371.1 x 212.2 um (derivative)
 
 Records
 -------
@@ -572,4 +582,4 @@ Records
 * F7, R6, H6: release 1.5 from a fresh clone
 * I1, I2: CI side by side within 20 minutes
 * F8, R7, H7: release 1.6 from a fresh clone
-* K1: scan_en timed in the shift mode, and the SRAMs' checks derated
+* K1, H8, R8: scan_en timed in the shift mode, and the SRAMs' checks derated
